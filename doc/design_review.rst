@@ -1,0 +1,240 @@
+.. ==========================================================================
+.. design_review.rst : Namaka-SDS review findings, fixes and covering tests
+.. ==========================================================================
+
+==========================
+Namaka-SDS Design Review
+==========================
+
+1. Method
+=========
+
+The architecture was reviewed before any design work by three reviewers who
+had no part in it and were given only the requirements and the architecture
+plan. Each looked for one kind of failure across the whole design: ordinary
+operation, limits, errors and mode changes, and the budgets. They worked
+concrete cases through the plan step by step, recomputed its budgets from
+the PDK files, and reported only faults that they could show with a failing
+case. The plan was then fixed, and the fixes stand in the Namaka-SDS
+Specification and the Namaka-SDS Interface Specification. The fixed plan and
+the Interface Specification were then reviewed again in the same way, and
+that second review gave the R2 rows. A row stays open until the test or run
+that covers it has passed, and no such test or run has yet been made.
+
+2. Findings
+===========
+
+The following table lists the findings of the first review. Runs named
+``+test=NAME`` are testbench runs, made at ``SLICE_DEPTH`` 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - With slice ``s`` of every pin in bank ``s mod 8``, all 32 pins want
+       one bank at once every 1,024 cycles, and at ``SLICE_DEPTH`` 2 a
+       half-rate holding register is filled at T+65, after its load edge at
+       T+64.
+     - high
+     - Slot ``s`` of pin ``p`` lies in bank ``(s + p) mod 8``, a read that
+       loses to a write retries its bank, and grants go earliest deadline
+       first.
+     - ``+test=coincidence``, ``+test=workload``
+     - open
+   * - DR-2
+     - The divided clocks are register outputs, so in RTL a holding register
+       popped on a shared edge gives the shift register slice 7 while the
+       gates give slice 6.
+     - high
+     - Core registers that feed divided registers change only on core edges
+       that are not divided rising edges.
+     - RTL assertions in every bench run, ``tools/fourstate.sh``
+     - open
+   * - DR-3
+     - Half and quarter taken from bits 0 and 1 of a binary counter put every
+       quarter-rate rise on a half-rate fall.
+     - high
+     - A closed two-bit state machine in which half toggles on every edge and
+       quarter toggles when half rises, both low in reset.
+     - RTL assertions in every bench run, ``tools/fourstate.sh``
+     - open
+   * - DR-4
+     - The counter of the phase enables sat on the early tap, so its paths to
+       balanced flops carried 0.72 to 1.7 ns of skew and about 1 ns of hold
+       padding.
+     - high
+     - Only the two divider registers take the early tap and read nothing but
+       each other. The phase enables come from a copy on the balanced tree.
+     - first full layout run, not yet run
+     - open
+   * - DR-5
+     - Nine output registers and the clock gate of a group on one leaf are 10
+       clock pins against the fanout limit of 8.
+     - high
+     - Two matched leaves from one parent buffer at the group's ports,
+       alignment measured at both corners.
+     - first full layout run, not yet run
+     - open
+   * - DR-6
+     - With a synchronizer on ``hresetn``, the bridge leaves reset two
+       ``hclk`` edges late while ``hreadyout`` is high, so the first two
+       accesses complete OKAY and do nothing.
+     - high
+     - ``hresetn`` is synchronous to ``hclk`` and clears the bridge directly,
+       with recovery and removal timed.
+     - ``+test=fabric_reset``
+     - open
+   * - DR-7
+     - A core reset after the acknowledge was sampled clears the read
+       register, and a request raised before a short reset is carried out
+       after it while the fabric answers ERROR.
+     - high
+     - The core-side read register is not reset, the core accepts a request
+       only after seeing it low since its reset, and a synchronized ready
+       level makes the bridge answer ERROR.
+     - ``+test=core_reset`` in each handshake phase
+     - open
+   * - DR-8
+     - Pin 5 requests slots 40 and 41, the controller returns 41 first, and
+       the pin shifts a stale slice.
+     - medium
+     - Fills of one pin return in request order, and pins may interleave.
+     - ``+test=fill_order``
+     - open
+   * - DR-9
+     - A fill requested before a core reset and returned after it counts as
+       the first fill of the new pattern and shifts every later slice by one.
+     - medium
+     - A fill that is not its pin's next outstanding slot is accepted,
+       dropped and counted, and the controller is reset with ``rst_core_n``.
+     - ``+test=stale_fill``
+     - open
+   * - DR-10
+     - At ``SLICE_DEPTH`` 3, slice n loses to a write and slice n+1 of the
+       same pin is granted first, so entries filled in arrival order shift
+       them swapped.
+     - medium
+     - Holding entries are chosen by slot number, and losing reads retry
+       their own bank.
+     - ``+test=coincidence`` at ``SLICE_DEPTH`` 3
+     - open
+   * - DR-11
+     - Counting holding-register loads over a window reads 374.94 against 375,
+       and a fill burst that starts while ``fill_ready`` is low reads 999.76.
+     - medium
+     - The drain figure counts shift-register loads over exactly 16,384
+       cycles from a quarter-rate edge, and the fill figure counts from the
+       first word offered while ``fill_ready`` is high.
+     - ``+test=workload``
+     - open
+   * - DR-12
+     - About 290 read-data wires leave a centre channel at its east mouth
+       against about 230 tracks in an 80 um channel.
+     - medium
+     - Channels of at least 110 um, aligned across the columns, and a gap of
+       100 um between the columns.
+     - first full layout run, not yet run
+     - open
+   * - DR-13
+     - Bypassing the divider moves the divided sinks about 0.4 ns earlier at
+       slow, and feeding the fabric mux from ``clk_core`` lands fabric sinks
+       about 1 ns before core sinks.
+     - medium
+     - Each bypass mux takes its shift input from a tap matched to the
+       functional latency, lockup latches stand where a chain changes tree,
+       and hold is repaired in both modes.
+     - first full layout run, not yet run
+     - open
+   * - DR-14
+     - ``A_DIN`` needs over 1 ns of hold at slow against 0.36 ns of
+       clock-to-output, so each data and address input needs about two delay
+       cells, 1,200 cells not in the estimate.
+     - medium
+     - Counted in the estimate and the channel height, byte masks tied high,
+       hold repaired with a margin.
+     - first full layout run, not yet run
+     - open
+
+3. Second review
+================
+
+The following table lists the cases of the second review and their
+outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+     - status
+   * - R2-1
+     - After a long controller stall the next slice of a pin has not arrived
+       at a slice boundary, and the plan said only that the holding register
+       is loaded.
+     - high
+     - Fixed. At each slice boundary the whole group waits, with forwarded
+       clock, shift counters and compare stopped together, until every pin
+       that needs a slice has one. ``STATUS.UNDERRUN`` and
+       ``STATUS.WAITING`` show it (Interface Specification, section 4.3).
+     - ``+test=underrun``
+     - open
+   * - R2-2
+     - A 33-cell chain leaves a partly used slice at the end of each load,
+       and the plan did not say where the next load starts.
+     - medium
+     - Fixed. The bits of each pin run on across loads, pad, launch and
+       capture cycles use none, and a run starts at bit 0 of the pin's next
+       slot (Interface Specification, section 1.3).
+     - ``+test=padding`` with lengths that are not multiples of 32
+     - open
+   * - R2-3
+     - Scan capture is untimed in both sign-off modes, since ``func`` holds
+       ``test_mode`` at 0 and a shift mode with ``test_se`` held at 1 times
+       only shift paths.
+     - medium
+     - Fixed. The shift constraints hold ``test_mode`` at 1, leave
+       ``test_se`` free and time all trees as one clock from ``clk_core``,
+       so capture paths, core to fabric included, get setup and hold.
+     - shift-mode timing in sign-off, not yet run
+     - open
+   * - R2-4
+     - After a core reset, fill words of requests made before it are taken
+       as the answers to new requests.
+     - medium
+     - Already handled. The controller is reset with ``rst_core_n`` and
+       discards the requests that it had accepted, now stated in the
+       Interface Specification, section 3.3, and in the Namaka-SDS
+       Integration Notes.
+     - ``+test=stale_fill`` with slot 0 outstanding
+     - open
+   * - R2-5
+     - A core reset clears the core-side request synchronizer to 0, which
+       reads as the request seen low and re-arms the bridge while a request
+       from before the reset is still high.
+     - high
+     - Fixed. The core-side request synchronizer resets to the request-high
+       value, so only a low level sampled from the fabric arms it.
+     - ``+test=core_reset`` in each handshake phase
+     - open
+
+4. Checked and found sound
+==========================
+
+The reviewers also checked the following and found no fault: the drain
+arithmetic (6 slices in 16 cycles), the slot map (32 x 128 = 8 x 512), the
+SRAM read budget, the periods and uncertainties against the limits, the port
+budget arithmetic, the outline arithmetic, the reset release to the divided
+registers, the six-cycle read path, the crossbar cycle at the real wire
+length, the IR estimate, and the recovery of the four-phase handshake from a
+fabric reset.

@@ -222,15 +222,15 @@ holding entries, the holding pointers and the commands from the scheduler
 to a group. The rule is needed because the divided clocks are register
 outputs. In RTL simulation a divided register then samples on a shared edge
 after the core registers have changed, while in silicon it samples their old
-values.
-Under the rule no such register changes on a shared edge, so RTL and gates
-agree. The testbench asserts the rule on each such register.
+values. Under the rule no such register changes on a shared edge, so RTL and
+gates agree. The testbench asserts the rule on each such register.
 
 The rule also gives each core-to-divided transfer one full core cycle from
 launch to capture, which the default single-cycle check of the timer covers.
 In the other direction, a fail bit is counted at the edge that ends its group
-cycle, one or three core cycles after its launch, and the timer checks it
-against the nearer core edge. No multicycle path is therefore needed.
+cycle, two or four core cycles after its launch, and the timer checks it
+against the nearer core edge one cycle after launch. No multicycle path is
+therefore needed.
 
 5. Resets
 =========

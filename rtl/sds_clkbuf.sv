@@ -1,5 +1,5 @@
 // ==========================================================================
-// sds_clkbuf.sv : clock buffer cell wrapper
+// sds_clkbuf.sv : clock tap delay cell wrapper
 // ==========================================================================
 
 module sds_clkbuf (
@@ -7,7 +7,9 @@ module sds_clkbuf (
   output logic clk_out
 );
 
-  sg13g2_buf_1 u_cell (
+  // A delay gate rather than a buffer, because its delay matches the
+  // divider registers' clock-to-output at both corners.
+  sg13g2_dlygate4sd2_1 u_cell (
     .A (clk_in),
     .X (clk_out)
   );

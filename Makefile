@@ -1,0 +1,161 @@
+# ==========================================================================
+# Makefile : synthesis, layout and checks of Namaka-SDS
+# ==========================================================================
+
+SHELL         := /usr/bin/env bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+
+PROJECT := $(CURDIR)
+BUILD   := $(PROJECT)/build
+STAMPS  := $(BUILD)/flow/stamps
+THREADS := 4
+
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+SIGNOFF_HOME ?= /opt/signoff
+export FLOW_HOME PDK_ROOT
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+DESIGN_JSON    ?= design.json
+SDC            ?= constraints/func.sdc
+SIGNOFF_CONFIG ?= signoff/namaka_sds.toml
+
+# Reads one key of the design file as words; a map gives NAME=VALUE words.
+define JSON_KEY
+import json, sys
+value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []
+if isinstance(value, dict):
+    value = ["%s=%s" % item for item in value.items()]
+elif not isinstance(value, list):
+    value = [value]
+print(" ".join(str(word) for word in value))
+endef
+export JSON_KEY
+
+json_key = $(shell python3 -c "$$JSON_KEY" $(DESIGN_JSON) $(1) 2>/dev/null)
+
+TOP          := $(call json_key,top)
+RTL_FILES    := $(call json_key,files)
+RTL_INCLUDES := $(call json_key,inc)
+RTL_DEFINES  := $(call json_key,defines)
+
+# SLICE_DEPTH=3 on the command line overrides the top's default
+SLICE_DEPTH    ?=
+RTL_PARAMETERS := $(if $(SLICE_DEPTH),SLICE_DEPTH=$(SLICE_DEPTH))
+
+# Scan ports
+SCAN_ENABLE := test_se
+SCAN_OUT    := test_so
+
+# --------------------------------------------------------------------------
+# Platform views
+# --------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM         := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Standard cells first: they set the units.
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+             $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+# --------------------------------------------------------------------------
+# Build folders
+# --------------------------------------------------------------------------
+
+SYNTH_DIR     := $(BUILD)/flow/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+PLACE_DIR     := $(BUILD)/flow/place
+PLACE_RESULTS := $(PLACE_DIR)/results/ihp-sg13g2/$(TOP)/base
+PLACE_REPORTS := $(PLACE_DIR)/reports/ihp-sg13g2/$(TOP)/base
+PLACE_DEF     := $(PLACE_DIR)/$(TOP).def
+PLACE_NETLIST := $(PLACE_DIR)/$(TOP).v
+
+EQ_DIR      := $(BUILD)/flow/equivalence
+EQ_CLOCKS   := clk_core hclk
+EQ_BUDGET_S := 1800
+
+EARLY_DIR       := $(BUILD)/flow/early
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+CI_DIR    := $(BUILD)/ci
+
+include tools/tools.mk
+
+# Settings given on the command line count as inputs of every stage.
+STAGE_SETTINGS = "tools=$(TOOL_VERSIONS)" "settings=$(MAKEOVERRIDES)"
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/so
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory check-floorplan
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+.PHONY: synth
+synth: design-file
+	flow/stage.sh $(STAMPS)/synth.hash -o $(SYNTH_NETLIST) \
+	  $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) constraints tools/synth.tcl tools/tools.mk \
+	  "parameters=$(RTL_PARAMETERS)" $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-synth
+
+.PHONY: design-file
+design-file:
+	@test -n "$(TOP)" || { echo "$(DESIGN_JSON): no top module"; exit 1; }
+	@ls $(RTL_FILES) >/dev/null
+
+# --------------------------------------------------------------------------
+# Floorplan, scan and global placement
+# --------------------------------------------------------------------------
+
+.PHONY: place
+place: synth
+	flow/stage.sh $(STAMPS)/place.hash -o $(PLACE_DEF) -o $(PLACE_NETLIST) \
+	  $(SYNTH_NETLIST) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-place
+
+# --------------------------------------------------------------------------
+# Checks of the placed design
+# --------------------------------------------------------------------------
+
+.PHONY: equivalence
+equivalence: place
+	flow/stage.sh $(STAMPS)/equivalence.hash -o $(EQ_DIR)/report.json \
+	  $(PLACE_NETLIST) $(RTL_FILES) $(RTL_INCLUDES) $(SYNTH_DIR)/stages tools/tools.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-equivalence
+
+# Sign-off reads the project's own files as well, so this check always runs.
+.PHONY: early
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(EARLY_DIR)
+
+.PHONY: check-floorplan
+check-floorplan: place
+	$(MAKE) --no-print-directory run-check-floorplan
+
+# --------------------------------------------------------------------------
+# Housekeeping
+# --------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/flow $(CI_DIR)

@@ -1,0 +1,113 @@
+# ==========================================================================
+# check_place.tcl : checks and views of the placed design
+# ==========================================================================
+
+set block [ord::get_db_block]
+set faults {}
+
+# --------------------------------------------------------------------------
+# Supplies
+# --------------------------------------------------------------------------
+
+# Cells added since the grid was built take its connection rules here. A
+# supply pin that no rule names stays open and fails below.
+global_connect
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      if {[incr open_supplies] <= 20} {
+        puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$open_supplies > 0} {
+  lappend faults "$open_supplies supply pins are not connected"
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    if {[catch {check_power_grid -net [$net getName]} message]} {
+      lappend faults "grid of [$net getName]: $message"
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Standard cells
+# --------------------------------------------------------------------------
+
+set illegal [check_placement -verbose]
+if {$illegal > 0} {
+  lappend faults "$illegal placement faults"
+}
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+utl::redirectStringBegin
+check_setup -verbose
+set setup_log [utl::redirectStringEnd]
+puts $setup_log
+foreach line [split $setup_log "\n"] {
+  if {[regexp {unconstrained endpoint|unclocked register} $line]} {
+    lappend faults [string trim $line]
+  }
+}
+
+# --------------------------------------------------------------------------
+# Timing at the slow corner
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/placed_timing.txt w]
+puts $report "Setup at the slow corner after placement, ideal clocks"
+puts $report ""
+puts $report [format "%-14s %9s %11s %9s" clock wns_ns tns_ns failing]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set ends [find_timing_paths -path_group $name -corner slow -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    continue
+  }
+  set worst [get_property [lindex $ends 0] slack]
+  set total 0.0
+  set failing 0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  puts $report [format "%-14s %9.3f %11.3f %9d" $name $worst $total $failing]
+}
+close $report
+
+report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+  >> $::env(REPORTS_DIR)/placed_timing.txt
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+
+foreach fault $faults {
+  puts "Placement check: $fault"
+}
+if {[llength $faults] > 0} {
+  error "[llength $faults] faults in the placed design"
+}
+puts "Placement check: supplies, cells and constraints are clean"

@@ -1,0 +1,83 @@
+# ==========================================================================
+# config.mk : layout flow settings of namaka_sds
+# ==========================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME     = namaka_sds
+export DESIGN_NICKNAME = namaka_sds
+export PLATFORM        = ihp-sg13g2
+
+# Four threads in every step
+export NUM_CORES = 4
+
+# --------------------------------------------------------------------------
+# Libraries and corners
+# --------------------------------------------------------------------------
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/$(DESIGN_NAME).v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow rewrites the constraints after reading them, so the name check
+# reads the committed file again under this name.
+export CONSTRAINTS_SDC  = $(SDC_FILE)
+export POST_SYNTH_TCL   = $(FLOW_DIR)/check_constraints.tcl
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# The outline script sizes the die from the cells after scan insertion at
+# this utilization and width to height ratio (1.5:1, given as height over
+# width), and draws the keep-out.
+export CORE_UTILIZATION    = 52
+export CORE_ASPECT_RATIO   = 0.6667
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# The pin channels between facing SRAMs hold the bank registers, so the
+# macros get no halo.
+export MACRO_PLACE_HALO     = 0 0
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan flops replace the plain ones before the grid is built, because the
+# replacement fails on IHP once the grid exists.
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_ENABLE  = test_se
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60
+
+# Chains are stitched by location once the cells have places.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS            = 8
+export SCAN_IN                = test_si
+export SCAN_OUT               = test_so
+export SCAN_LOCKUP_CELL       = sg13g2_dllrq_1
+export SCAN_TIE_HIGH_CELL     = sg13g2_tiehi
+export SCAN_NO_TAIL           = */first_q*
+
+# Checks of the placed design, and its DEF, netlist and timing
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl

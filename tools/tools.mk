@@ -78,8 +78,11 @@ run-check-floorplan:
 EQ_LIBS = $(notdir $(SLOW_LIBS))
 
 # The scan outputs are taken off both sides, and scan enable is held low.
-.PHONY: run-eqcheck
-run-eqcheck:
+.PHONY: eqcheck
+eqcheck: equivalence
+
+.PHONY: run-equivalence
+run-equivalence:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp $(SLOW_LIBS) $(EQ_DIR)/in/

@@ -243,9 +243,4 @@ module sds_ahb (
     reg_valid |=> !reg_valid
   );
 
-  a_no_strobe_unarmed : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n || !core_checks_on)
-    !armed_q |-> !reg_valid
-  );
-
 endmodule

@@ -52,9 +52,37 @@ utl::redirectStringBegin
 check_setup -verbose
 set setup_log [utl::redirectStringEnd]
 puts $setup_log
+
+# A forwarded clock is a generated clock on its output port, which is the
+# clock's source rather than an unconstrained endpoint.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+
+# Each count must match the names listed under it, so that a report that
+# cannot be read fails instead of passing.
+set section ""
+set expected [dict create]
+set listed   [dict create]
 foreach line [split $setup_log "\n"] {
-  if {[regexp {unconstrained endpoint|unclocked register} $line]} {
-    lappend faults [string trim $line]
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.*)$} $line -> count section]} {
+    dict set expected $section $count
+    dict set listed $section 0
+    continue
+  }
+  if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+    dict incr listed $section
+    if {[regexp {unconstrained endpoint|unclocked} $section] && $name ni $clock_sources} {
+      lappend faults "$name: $section"
+    }
+  }
+}
+dict for {section count} $expected {
+  if {[regexp {unconstrained endpoint|unclocked} $section] && [dict get $listed $section] != $count} {
+    lappend faults "check_setup lists [dict get $listed $section] of $count $section"
   }
 }
 

@@ -93,12 +93,46 @@ proc enable_source {net} {
   expr {$inverted ? "NULL" : $net}
 }
 
-set stray_gates {}
+# A gate whose enable comes from the port through buffers is moved onto the
+# port's net, so that the scan enable gets one buffer tree, built later by
+# the placer's repair, rather than one grafted on earlier repair chains.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    set net  [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+  }
+}
+
+set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-    if {[enable_source [[$inst findITerm SCE] getNet]] ne $scan_enable} {
-      lappend stray_gates [$inst getName]
-    }
+    lappend gates $inst
+  }
+}
+
+set stray_gates {}
+set moved_gates 0
+foreach inst $gates {
+  set enable [$inst findITerm SCE]
+  set net    [$enable getNet]
+  if {[enable_source $net] ne $scan_enable} {
+    lappend stray_gates [$inst getName]
+  } elseif {$net ne $scan_enable} {
+    $enable disconnect
+    $enable connect $scan_enable
+    remove_unloaded $net
+    incr moved_gates
   }
 }
 
@@ -116,7 +150,7 @@ foreach gate $stray_gates {
 }
 close $report
 
-puts "Scan swap: [llength $flops] flip-flops replaced by scan flip-flops"
+puts "Scan swap: [llength $flops] flip-flops replaced by scan flip-flops, $moved_gates clock gates moved onto $::env(SCAN_ENABLE)"
 if {[llength $stray_gates] > 0} {
   error "[llength $stray_gates] clock gates have their test enable off $::env(SCAN_ENABLE)"
 }

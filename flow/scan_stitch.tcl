@@ -21,11 +21,11 @@ proc clock_root {net} {
   set inverted 0
   while 1 {
     if {[$net getBTerms] ne ""} {
-      return "[[lindex [$net getBTerms] 0] getName] $inverted"
+      return [list port [[lindex [$net getBTerms] 0] getName] $inverted]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return "[$net getName] $inverted"
+      return [list net [$net getName] $inverted]
     }
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -37,7 +37,7 @@ proc clock_root {net} {
     } elseif {[string match sg13g2_*lgcp_* $master]} {
       set net [[$inst findITerm CLK] getNet]
     } else {
-      return "[$inst getName] $inverted"
+      return [list cell [$inst getName] $inverted]
     }
   }
 }
@@ -83,11 +83,52 @@ if {[dict size $trees] == 0} {
   error "no scan flops to stitch"
 }
 
-# Smaller trees first, so that a small tree, such as that of the fabric
-# clock, starts a chain instead of ending it on a port timed by the core
-# clock.
+# The timer names the clocks at the root of each tree.
+proc root_clocks {root} {
+  lassign $root kind name
+  if {$kind eq "port"} {
+    set pins [get_ports $name]
+  } elseif {$kind eq "cell"} {
+    set cell [sta::db_inst_to_sta [[ord::get_db_block] findInst $name]]
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+  } else {
+    return {}
+  }
+  set clocks {}
+  foreach pin $pins {
+    foreach clock [get_property $pin clocks] {
+      lappend clocks $clock
+    }
+  }
+  return $clocks
+}
+
+# The largest tree is the main one. A tree whose clocks are neither the
+# main tree's nor generated clocks (the fabric clock) is asynchronous to it.
+# Such trees come first and next to the main tree, so that their lockup
+# latches cross only between the main clock and theirs, a crossing that
+# the constraints bound. Trees on generated clocks come last, smaller
+# first. No small tree then ends a chain on a port of the main clock.
 set ranked [lsort -integer -increasing -index 1 \
   [lmap {root members} $trees {list $root [llength $members]}]]
+set main [lindex $ranked end 0]
+set main_clocks [lmap clock [root_clocks $main] {get_name $clock}]
+set asynchronous {}
+set synchronous  {}
+foreach entry [lrange $ranked 0 end-1] {
+  set related 1
+  foreach clock [root_clocks [lindex $entry 0]] {
+    if {[get_name $clock] ni $main_clocks && ![get_property $clock is_generated]} {
+      set related 0
+    }
+  }
+  if {$related} {
+    lappend synchronous $entry
+  } else {
+    lappend asynchronous $entry
+  }
+}
+set ranked [concat $asynchronous [list [lindex $ranked end]] $synchronous]
 set order {}
 set tree_of [dict create]
 foreach entry $ranked {
@@ -119,7 +160,7 @@ proc plain_name {object} {
 }
 
 proc tree_name {root} {
-  lassign $root name inverted
+  lassign $root kind name inverted
   string cat [string map {\\ ""} $name] [expr {$inverted ? " inverted" : ""}]
 }
 

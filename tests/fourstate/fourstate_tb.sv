@@ -369,11 +369,7 @@ module fourstate_tb;
     hresetn    = 1'b0;
     quiet_inputs();
 
-    // Checks start once each reset has seen an edge of its clock
-    fork
-      @(posedge clk_core);
-      @(posedge hclk);
-    join
+    // Both resets act asynchronously, so the checks start right away
     #0.1;
     checks_on = 1'b1;
 

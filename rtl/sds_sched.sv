@@ -57,6 +57,15 @@ module sds_sched
   localparam int HOLD_ENTRIES = SLICE_DEPTH - 1;
   localparam int HALF_LANES   = 2 * HALF_GROUPS;
 
+  // Request register and the count update behind it
+  logic                 req_valid_q;
+  logic [PIN_BITS-1:0]  req_pin_q;
+  logic [SLOT_BITS-1:0] req_slot_q;
+  logic                 req_take;
+  logic                 update_valid_q;
+  logic [PIN_BITS-1:0]  update_pin_q;
+  logic                 count_valid_q;
+
   // --------------------------------------------------------------------------
   // Phase enables
   // --------------------------------------------------------------------------
@@ -206,23 +215,33 @@ module sds_sched
   // --------------------------------------------------------------------------
 
   // One shift-and-add multiplier serves every group in turn. Each pin of a
-  // launched group gets ceil(CHAIN_LEN x LOADS / 32) slices, 17 cycles a pin,
-  // with CHAIN_LEN taken as at most SHIFT_LEN.
+  // launched group gets ceil(CHAIN_LEN x LOADS / 32) slices. Step 0 takes
+  // CHAIN_LEN as at most SHIFT_LEN. Each of the 16 bits of LOADS then takes
+  // two steps, the low byte of the sum and the high byte with its carry, so
+  // the adder is eight bits wide. Step 33 writes, so a pin takes 34 cycles.
+  // The high word starts at 31, which the right shifts add to the product,
+  // so the round-up needs no incrementer.
+  localparam logic [5:0] MULTIPLY_LAST = 6'd33;
+
   logic [2:0]             multiply_pin_q;
-  logic [4:0]             multiply_step_q;
+  logic [5:0]             multiply_step_q;
   logic [LEN_BITS-1:0]    multiplicand_q;
+  logic [LEN_BITS-1:0]    multiplicand_limit_q;
   logic [LEN_BITS-1:0]    product_high_q;
   logic [LEN_BITS-1:0]    product_low_q;
+  logic [7:0]             low_sum_q;
+  logic                   low_carry_q;
 
   logic                   multiply_start;
   logic                   multiply_done;
+  logic                   multiply_write;
   logic [1:0]             multiply_next_group;
   logic [1:0]             setup_group;
   logic [2:0]             setup_pin;
-  logic [LEN_BITS-1:0]    setup_chain_len;
-  logic [LEN_BITS-1:0]    setup_shift_len;
+  logic [LEN_BITS-1:0]    addend;
+  logic [8:0]             low_sum;
+  logic [8:0]             high_sum;
   logic [LEN_BITS:0]      partial_sum;
-  logic [31:0]            product;
   logic [REMAIN_BITS-1:0] slice_count;
   logic [PIN_BITS-1:0]    multiply_pin_index;
 
@@ -236,46 +255,60 @@ module sds_sched
   end
 
   assign multiply_start     = ~multiply_active_q & (|multiply_pending_q);
-  assign multiply_done      = multiply_active_q & (multiply_step_q == 5'd16);
+  assign multiply_done      = multiply_active_q & (multiply_step_q == MULTIPLY_LAST);
+  assign multiply_write     = multiply_done & ~req_valid_q & ~update_valid_q & ~count_valid_q;
   assign setup_group        = multiply_start ? multiply_next_group : multiply_group_q;
   assign setup_pin          = multiply_start ? 3'd0 : (multiply_pin_q + 3'd1);
-  assign setup_chain_len    = run_chain_len[setup_group][setup_pin];
-  assign setup_shift_len    = run_shift_len[setup_group];
-  assign partial_sum        = {1'b0, product_high_q} + (product_low_q[0] ? {1'b0, multiplicand_q} : '0);
-  assign product            = {product_high_q, product_low_q};
-  assign slice_count        = product[31:5] + REMAIN_BITS'(product[4:0] != 5'd0);
+  assign addend             = product_low_q[0] ? multiplicand_q : '0;
+  assign low_sum            = {1'b0, product_high_q[7:0]} + {1'b0, addend[7:0]};
+  assign high_sum           = {1'b0, product_high_q[15:8]} + {1'b0, addend[15:8]} + 9'(low_carry_q);
+  assign partial_sum        = {high_sum, low_sum_q};
+  assign slice_count        = {product_high_q, product_low_q[LEN_BITS-1:5]};
   assign multiply_pin_index = {multiply_group_q, multiply_pin_q};
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      multiply_pending_q <= '0;
-      multiply_active_q  <= 1'b0;
-      multiply_group_q   <= 2'd0;
-      multiply_pin_q     <= 3'd0;
-      multiply_step_q    <= 5'd0;
-      multiplicand_q     <= '0;
-      product_high_q     <= '0;
-      product_low_q      <= '0;
+      multiply_pending_q   <= '0;
+      multiply_active_q    <= 1'b0;
+      multiply_group_q     <= 2'd0;
+      multiply_pin_q       <= 3'd0;
+      multiply_step_q      <= 6'd0;
+      multiplicand_q       <= '0;
+      multiplicand_limit_q <= '0;
+      product_high_q       <= '0;
+      product_low_q        <= '0;
+      low_sum_q            <= '0;
+      low_carry_q          <= 1'b0;
     end else begin
       multiply_pending_q <= (multiply_pending_q | launch)
                           & ~(multiply_start ? (4'b0001 << multiply_next_group) : 4'b0000);
 
-      if (multiply_start || multiply_done) begin
-        multiply_group_q <= setup_group;
-        multiply_pin_q   <= setup_pin;
-        multiply_step_q  <= 5'd0;
-        multiplicand_q   <= (setup_chain_len < setup_shift_len) ? setup_chain_len : setup_shift_len;
-        product_high_q   <= '0;
-        product_low_q    <= run_loads[setup_group];
-      end else if (multiply_active_q) begin
-        multiply_step_q <= multiply_step_q + 5'd1;
-        product_high_q  <= partial_sum[LEN_BITS:1];
-        product_low_q   <= {partial_sum[0], product_low_q[LEN_BITS-1:1]};
+      if (multiply_start || multiply_write) begin
+        multiply_group_q     <= setup_group;
+        multiply_pin_q       <= setup_pin;
+        multiply_step_q      <= 6'd0;
+        multiplicand_q       <= run_chain_len[setup_group][setup_pin];
+        multiplicand_limit_q <= run_shift_len[setup_group];
+        product_high_q       <= LEN_BITS'(31);
+        product_low_q        <= run_loads[setup_group];
+      end else if (multiply_active_q && !multiply_done) begin
+        multiply_step_q <= multiply_step_q + 6'd1;
+        if (multiply_step_q == 6'd0) begin
+          if (multiplicand_limit_q < multiplicand_q) begin
+            multiplicand_q <= multiplicand_limit_q;
+          end
+        end else if (multiply_step_q[0]) begin
+          low_sum_q   <= low_sum[7:0];
+          low_carry_q <= low_sum[8];
+        end else begin
+          product_high_q <= partial_sum[LEN_BITS:1];
+          product_low_q  <= {partial_sum[0], product_low_q[LEN_BITS-1:1]};
+        end
       end
 
       if (multiply_start) begin
         multiply_active_q <= 1'b1;
-      end else if (multiply_done && multiply_pin_q == 3'd7) begin
+      end else if (multiply_write && multiply_pin_q == 3'd7) begin
         multiply_active_q <= 1'b0;
       end
     end
@@ -299,12 +332,6 @@ module sds_sched
   logic [NUM_PINS-1:0]                  request_taken;
   logic [NUM_PINS-1:0]                  read_granted;
   logic [NUM_PINS-1:0]                  read_ok;
-
-  logic                                 req_valid_q;
-  logic [PIN_BITS-1:0]                  req_pin_q;
-  logic [SLOT_BITS-1:0]                 req_slot_q;
-  logic                                 req_take;
-  logic [REMAIN_BITS-1:0]               remaining_write;
 
   logic [NUM_LANES-1:0]                 lane_valid_q;
   logic [NUM_LANES-1:0][1:0]            lane_pin_q;
@@ -379,11 +406,40 @@ module sds_sched
     end
   end
 
-  // One write value serves every pin: the multiplier's count, or one less
-  // than the count of the pin just taken. A pin is written by the
-  // multiplier only while it has nothing left to request, so the two never
-  // meet on one pin.
-  assign remaining_write = multiply_done ? slice_count : (remaining[req_pin_q] - REMAIN_BITS'(1));
+  // The count of a taken pin is read in the cycle after the take, counted
+  // down in the next and written in the one after; the pin is kept from the
+  // request port until then. One write value serves every pin, so the
+  // multiplier writes only while no request is held or being counted, and
+  // while its write waits no new request is raised.
+  logic [REMAIN_BITS-1:0] update_count_q;
+  logic [PIN_BITS-1:0]    count_pin_q;
+  logic [REMAIN_BITS-1:0] count_next_q;
+  logic                   count_wanted_q;
+  logic [REMAIN_BITS-1:0] remaining_write;
+  logic                   wanted_write;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      update_valid_q <= 1'b0;
+      update_pin_q   <= '0;
+      update_count_q <= '0;
+      count_valid_q  <= 1'b0;
+      count_pin_q    <= '0;
+      count_next_q   <= '0;
+      count_wanted_q <= 1'b0;
+    end else begin
+      update_valid_q <= req_take;
+      update_pin_q   <= req_pin_q;
+      update_count_q <= remaining[req_pin_q];
+      count_valid_q  <= update_valid_q;
+      count_pin_q    <= update_pin_q;
+      count_next_q   <= update_count_q - REMAIN_BITS'(1);
+      count_wanted_q <= (update_count_q != REMAIN_BITS'(1));
+    end
+  end
+
+  assign remaining_write = multiply_write ? slice_count : count_next_q;
+  assign wanted_write    = multiply_write ? (slice_count != '0) : count_wanted_q;
 
   for (genvar p = 0; p < NUM_PINS; p++) begin : g_remaining
     logic                   remaining_load;
@@ -391,7 +447,8 @@ module sds_sched
     logic [REMAIN_BITS-1:0] remaining_q;
     logic                   wanted_q;
 
-    assign remaining_load = (multiply_done & (multiply_pin_index == PIN_BITS'(p))) | request_taken[p];
+    assign remaining_load = (multiply_write & (multiply_pin_index == PIN_BITS'(p)))
+                          | (count_valid_q & (count_pin_q == PIN_BITS'(p)));
 
     sds_clkgate u_remaining_gate (
       .clk         (clk_core),
@@ -406,7 +463,7 @@ module sds_sched
         wanted_q    <= 1'b0;
       end else begin
         remaining_q <= remaining_write;
-        wanted_q    <= (remaining_write != '0);
+        wanted_q    <= wanted_write;
       end
     end
 
@@ -420,40 +477,41 @@ module sds_sched
   // Request port
   // --------------------------------------------------------------------------
 
-  // Eligibility is registered to shorten the round-robin path. The pin held
-  // in the request register is masked both when the eligibility is formed
-  // and when it is used, because its pointers move only when it is taken.
-  // Requests stop REQUEST_LIMIT slots ahead of the shift register, counted
-  // from the read pointer and the largest number of held slices.
+  // Eligibility is registered, so the round robin starts from a register.
+  // It leaves out the pin being loaded into the request register, the pin
+  // held there and the pin whose count is being written, because their
+  // pointers and counts are not yet up to date. Requests stop
+  // REQUEST_LIMIT slots ahead of the shift register, counted from the read
+  // pointer and the largest number of held slices.
   localparam int REQUEST_AHEAD = REQUEST_LIMIT - HOLD_ENTRIES;
 
   logic [NUM_PINS-1:0][SLOT_BITS-1:0] request_ahead;
-  logic [NUM_PINS-1:0] request_ok_q;
-  logic [NUM_PINS-1:0] request_held;
-  logic [NUM_PINS-1:0] request_candidates;
-  logic [NUM_PINS-1:0] request_upper;
-  logic [PIN_BITS-1:0] request_last_q;
-  logic [PIN_BITS-1:0] request_pick;
-  logic                request_any;
-  logic                request_load;
+  logic [NUM_PINS-1:0]                request_ok_q;
+  logic [NUM_PINS-1:0]                request_busy;
+  logic [NUM_PINS-1:0]                request_upper_q;
+  logic [PIN_BITS-1:0]                request_pick;
+  logic                               request_any;
+  logic                               request_load;
 
   always_comb begin
     for (int p = 0; p < NUM_PINS; p++) begin
-      request_ahead[p]      = request_ptr_q[p] - read_ptr_q[p];
-      request_held[p]       = req_valid_q & (req_pin_q == PIN_BITS'(p));
-      request_candidates[p] = request_ok_q[p] & ~request_held[p];
-      request_upper[p]      = (PIN_BITS'(p) > request_last_q);
+      request_ahead[p] = request_ptr_q[p] - read_ptr_q[p];
+      request_busy[p]  = (req_valid_q & (req_pin_q == PIN_BITS'(p)))
+                       | (update_valid_q & (update_pin_q == PIN_BITS'(p)))
+                       | (count_valid_q & (count_pin_q == PIN_BITS'(p)))
+                       | (request_load & request_any & (request_pick == PIN_BITS'(p)));
     end
   end
 
-  // Round robin: the lowest candidate above the last pick, else the lowest
+  // Round robin: the lowest candidate above the pin in the request
+  // register, else the lowest. The mask of pins above it is registered.
   always_comb begin
     logic [NUM_PINS-1:0] upper_candidates;
     logic                upper_any;
     logic [PIN_BITS-1:0] upper_pick;
     logic [PIN_BITS-1:0] lower_pick;
 
-    upper_candidates = request_candidates & request_upper;
+    upper_candidates = request_ok_q & request_upper_q;
     upper_any        = |upper_candidates;
     upper_pick       = '0;
     lower_pick       = '0;
@@ -461,11 +519,11 @@ module sds_sched
       if (upper_candidates[p]) begin
         upper_pick = PIN_BITS'(p);
       end
-      if (request_candidates[p]) begin
+      if (request_ok_q[p]) begin
         lower_pick = PIN_BITS'(p);
       end
     end
-    request_any  = |request_candidates;
+    request_any  = |request_ok_q;
     request_pick = upper_any ? upper_pick : lower_pick;
   end
 
@@ -473,23 +531,23 @@ module sds_sched
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      request_ok_q   <= '0;
-      request_last_q <= '0;
-      req_valid_q    <= 1'b0;
-      req_pin_q      <= '0;
-      req_slot_q     <= '0;
-      req_addr       <= '0;
+      request_ok_q    <= '0;
+      request_upper_q <= '0;
+      req_valid_q     <= 1'b0;
+      req_pin_q       <= '0;
+      req_slot_q      <= '0;
+      req_addr        <= '0;
     end else begin
       for (int p = 0; p < NUM_PINS; p++) begin
-        request_ok_q[p] <= wanted[p] & (request_ahead[p] < SLOT_BITS'(REQUEST_AHEAD)) & ~request_held[p];
+        request_ok_q[p]    <= wanted[p] & (request_ahead[p] < SLOT_BITS'(REQUEST_AHEAD)) & ~request_busy[p];
+        request_upper_q[p] <= (PIN_BITS'(p) > req_pin_q);
       end
       if (request_load) begin
-        req_valid_q <= request_any;
-        if (request_any) begin
-          request_last_q <= request_pick;
-          req_pin_q      <= request_pick;
-          req_slot_q     <= request_ptr_q[request_pick];
-          req_addr       <= slot_address(request_pick, request_ptr_q[request_pick]);
+        req_valid_q <= request_any & ~multiply_done;
+        if (request_any && !multiply_done) begin
+          req_pin_q  <= request_pick;
+          req_slot_q <= request_ptr_q[request_pick];
+          req_addr   <= slot_address(request_pick, request_ptr_q[request_pick]);
         end
       end
     end

@@ -117,8 +117,8 @@ requested in ring order. The order of requests of different pins is free.
 A pin is requested only while it belongs to a running group and needs more
 slices in the current run, and while fewer than 128 of its slots are
 requested and not yet consumed. Each run requests exactly
-``ceil(CHAIN_LEN x LOADS / 32)`` slices for each pin (section 5), and none
-for a pin with ``CHAIN_LEN`` 0.
+``ceil(min(CHAIN_LEN, SHIFT_LEN) x LOADS / 32)`` slices for each pin
+(section 5), and none for a pin with ``CHAIN_LEN`` 0.
 
 3.2 Fill port
 -------------

@@ -1,0 +1,644 @@
+# ==========================================================================
+# check_floorplan.tcl : floorplan and scan targets on a placed design
+# ==========================================================================
+
+set target_utilization 52.0
+set utilization_band   {50.0 55.0}
+set aspect_band        {1.4 1.6}
+set keepout_size       200.0
+set channel_min        110.0
+set column_gap_band    {90.0 120.0}
+set fill_strip_max     100.0
+set chain_count        8
+set chain_balance      0.05
+set top_signal_layer   Metal5
+set supply_pin_layer   TopMetal1
+
+set passed 0
+set failed 0
+
+proc report {ok item text} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts [format "PASS  %-12s %s" $item $text]
+  } else {
+    incr failed
+    puts [format "FAIL  %-12s %s" $item $text]
+  }
+}
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flow setting $name is not given"
+  }
+  return $::env($name)
+}
+
+# ==========================================================================
+# Database and settings
+# ==========================================================================
+
+if {[catch {
+  set design [setting FLOORPLAN_CHECK_DB]
+  if {![file readable $design]} {
+    error "no database $design"
+  }
+  if {[string match *.odb $design]} {
+    read_db $design
+  } else {
+    read_lef [setting TECH_LEF]
+    foreach lef [concat [setting SC_LEF] [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]] {
+      read_lef $lef
+    }
+    read_def $design
+  }
+  set utilization_setting [setting CORE_UTILIZATION]
+  set min_layer           [setting MIN_ROUTING_LAYER]
+  set max_layer           [setting MAX_ROUTING_LAYER]
+} message]} {
+  report 0 setup "cannot run: $message"
+  puts "$passed passed, $failed failed"
+  exit 1
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set row   [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+
+report [expr {$utilization_setting == $target_utilization}] settings \
+  "CORE_UTILIZATION $utilization_setting, target $target_utilization"
+
+# ==========================================================================
+# Outline and utilization
+# ==========================================================================
+
+set keepout_x0 [expr {[$die xMax] - round($keepout_size * $dbu)}]
+set keepout_y0 [expr {[$die yMax] - round($keepout_size * $dbu)}]
+set keepout_x1 [$die xMax]
+set keepout_y1 [$die yMax]
+
+set aspect [expr {double([$die dx]) / [$die dy]}]
+report [expr {$aspect >= [lindex $aspect_band 0] && $aspect <= [lindex $aspect_band 1]}] outline \
+  [format "die %.2f x %.2f um, aspect %.3f, allowed %s" [um [$die dx]] [um [$die dy]] $aspect $aspect_band]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set keepout_core [expr {double(max(0, [$core xMax] - max([$core xMin], $keepout_x0))) \
+  * max(0, [$core yMax] - max([$core yMin], $keepout_y0))}]
+set core_free   [expr {double([$core dx]) * [$core dy] - $keepout_core}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_free}]
+report [expr {$utilization >= [lindex $utilization_band 0] && $utilization <= [lindex $utilization_band 1]}] \
+  utilization [format "%.2f%% of the core less the keep-out, allowed %s" $utilization $utilization_band]
+
+# ==========================================================================
+# Keep-out
+# ==========================================================================
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= $keepout_x0 && [$box yMin] <= $keepout_y0 \
+      && [$box xMax] >= $keepout_x1 && [$box yMax] >= $keepout_y1} {
+    set placement_blocked 1
+  }
+}
+report $placement_blocked keepout "placement blockage over the ${keepout_size} um corner"
+
+set unblocked {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] == 0} {
+    continue
+  }
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [$box xMin] <= $keepout_x0 && [$box yMin] <= $keepout_y0 \
+        && [$box xMax] >= $keepout_x1 && [$box yMax] >= $keepout_y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend unblocked [$layer getName]
+  }
+}
+report [expr {[llength $unblocked] == 0}] keepout "routing blockage on every layer, missing: {$unblocked}"
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
+    lappend intruders [$inst getName]
+  }
+}
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
+    lappend intruders [$row getName]
+  }
+}
+report [expr {[llength $intruders] == 0}] keepout \
+  "[llength $intruders] cells or rows inside: [lrange $intruders 0 4]"
+
+set shapes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlaps $box $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
+        lappend shapes [$net getName]
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[$box xMin] < $keepout_x1 && [$box xMax] > $keepout_x0 \
+            && [$box yMin] < $keepout_y1 && [$box yMax] > $keepout_y0} {
+          lappend shapes [$net getName]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[overlaps $box $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
+          lappend shapes [$bterm getName]
+        }
+      }
+    }
+  }
+}
+set shapes [lsort -unique $shapes]
+report [expr {[llength $shapes] == 0}] keepout \
+  "[llength $shapes] nets with wires, straps or pins inside: [lrange $shapes 0 4]"
+
+# ==========================================================================
+# Pins
+# ==========================================================================
+
+# Sides and layers by interface, with g0 to g3 in order up the east edge
+set misplaced {}
+array set group_low  {}
+array set group_high {}
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [llength [$bterm getBPins]] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  set box [$bterm getBBox]
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      lappend layers [[$pin_box getTechLayer] getName]
+    }
+  }
+  if {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+  } else {
+    set side inside
+  }
+  set layer [expr {$side in {west east} ? "Metal3" : "Metal2"}]
+  if {[lsort -unique $layers] ne $layer} {
+    lappend misplaced "$name on $layers"
+  }
+
+  if {[regexp {^(fill|req)_} $name]} {
+    set ok [expr {$side eq "west"}]
+  } elseif {[regexp {^(h[a-z]+|clk_core|rst_core_n)$} $name] || [regexp {^h[a-z]+\[} $name]} {
+    set ok [expr {$side eq "south" && [$box xMin] + [$box xMax] >= 2 * $die_middle}]
+  } elseif {[regexp {^g([0-3])_} $name -> group]} {
+    set ok [expr {$side eq "east" && [$box yMax] <= $keepout_y0}]
+    if {![info exists group_low($group)] || [$box yMin] < $group_low($group)} {
+      set group_low($group) [$box yMin]
+    }
+    if {![info exists group_high($group)] || [$box yMax] > $group_high($group)} {
+      set group_high($group) [$box yMax]
+    }
+  } elseif {[regexp {^test_} $name]} {
+    set ok [expr {$side eq "north" && [$box xMax] <= $keepout_x0}]
+  } else {
+    set ok 0
+  }
+  if {!$ok} {
+    lappend misplaced "$name on the $side edge"
+  }
+}
+report [expr {[llength $misplaced] == 0}] pins \
+  "[llength $misplaced] ports off their edge or layer: [lrange $misplaced 0 5]"
+
+set order_ok [expr {[array size group_low] == 4}]
+for {set group 1} {$group < 4 && $order_ok} {incr group} {
+  if {$group_low($group) <= $group_high([expr {$group - 1}])} {
+    set order_ok 0
+  }
+}
+set spans {}
+foreach group [lsort [array names group_low]] {
+  lappend spans [format "g%d %.1f-%.1f" $group [um $group_low($group)] [um $group_high($group)]]
+}
+report $order_ok pins "groups apart and ordered from the south: $spans"
+
+set supply_layers {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    lappend supply_layers "$net_name missing"
+    continue
+  }
+  set layers {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $layers] ne $supply_pin_layer} {
+    lappend supply_layers "$net_name on {[lsort -unique $layers]}"
+  }
+}
+report [expr {[llength $supply_layers] == 0}] supply "pins on $supply_pin_layer only: $supply_layers"
+
+# ==========================================================================
+# SRAM columns
+# ==========================================================================
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set columns {}
+foreach inst $macros {
+  dict lappend columns [[$inst getBBox] xMin] $inst
+}
+set column_x [lsort -integer [dict keys $columns]]
+report [expr {[llength $macros] == 8 && [llength $column_x] == 2 \
+  && [llength [dict get $columns [lindex $column_x 0]]] == 4}] macros \
+  "[llength $macros] SRAMs in [llength $column_x] columns"
+
+if {[llength $column_x] == 2} {
+  set west   [dict get $columns [lindex $column_x 0]]
+  set centre [dict get $columns [lindex $column_x 1]]
+  set master [[lindex $macros 0] getMaster]
+  set gap    [um [expr {[lindex $column_x 1] - [lindex $column_x 0] - [$master getWidth]}]]
+  set strip  [um [expr {[lindex $column_x 0] - [$core xMin]}]]
+  report [expr {$gap >= [lindex $column_gap_band 0] && $gap <= [lindex $column_gap_band 1] \
+    && $strip <= $fill_strip_max}] macros \
+    [format "fill strip %.2f um, column gap %.2f um" $strip $gap]
+
+  set problems {}
+  set channel_y {}
+  foreach column [list $west $centre] {
+    set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column]
+    set orients {}
+    foreach inst $stack {
+      lappend orients [$inst getOrient]
+      set box [$inst getBBox]
+      if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+        lappend problems "[$inst getName] off the placement grid"
+      }
+      if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+        lappend problems "[$inst getName] not fixed"
+      }
+      if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] \
+          || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend problems "[$inst getName] outside the core"
+      }
+    }
+    if {$orients ne {MX R0 MX R0}} {
+      lappend problems "orientations from the south $orients"
+    }
+    if {[llength $stack] == 4} {
+      set lower_channel [um [expr {[[[lindex $stack 1] getBBox] yMin] - [[[lindex $stack 0] getBBox] yMax]}]]
+      set upper_channel [um [expr {[[[lindex $stack 3] getBBox] yMin] - [[[lindex $stack 2] getBBox] yMax]}]]
+      set back_to_back  [um [expr {[[[lindex $stack 2] getBBox] yMin] - [[[lindex $stack 1] getBBox] yMax]}]]
+      if {$lower_channel < $channel_min || $upper_channel < $channel_min} {
+        lappend problems [format "channels %.2f and %.2f um" $lower_channel $upper_channel]
+      }
+      if {$back_to_back < 0 || $back_to_back >= $row_height / double($dbu)} {
+        lappend problems [format "pairs %.2f um apart" $back_to_back]
+      }
+      lappend channel_y [list [[[lindex $stack 0] getBBox] yMax] [[[lindex $stack 2] getBBox] yMax]]
+    }
+  }
+  if {[llength $channel_y] == 2 && [lindex $channel_y 0] ne [lindex $channel_y 1]} {
+    lappend problems "channels not aligned across the columns"
+  }
+  report [expr {[llength $problems] == 0}] macros \
+    "pairs facing over shared channels, lower SRAM mirrored: [lrange $problems 0 3]"
+}
+
+# ==========================================================================
+# Routing layers and grid
+# ==========================================================================
+
+set layer_names {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > 0} {
+    lappend layer_names [$layer getName]
+  }
+}
+set top_index [lsearch $layer_names $top_signal_layer]
+report [expr {$max_layer eq $top_signal_layer && [lsearch $layer_names $min_layer] >= 0 \
+  && [lsearch $layer_names $min_layer] <= $top_index}] routing \
+  "settings route signals on $min_layer to $max_layer"
+
+set high_signals {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set layer [odb::dbWirePathShape_layer_get $shape]
+      if {[lsearch $layer_names [$layer getName]] > $top_index} {
+        lappend high_signals [$net getName]
+      }
+    }
+  }
+}
+set high_signals [lsort -unique $high_signals]
+report [expr {[llength $high_signals] == 0}] routing \
+  "[llength $high_signals] signal nets above $top_signal_layer: [lrange $high_signals 0 4]"
+
+set strap_layers {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set direction [expr {[$box getDX] > [$box getDY] ? "HORIZONTAL" : "VERTICAL"}]
+        dict set strap_layers [[$box getTechLayer] getName] $direction 1
+      }
+    }
+  }
+}
+set grid_ok [expr {[dict exists $strap_layers Metal5 HORIZONTAL] \
+  && [dict exists $strap_layers $supply_pin_layer VERTICAL] && [dict exists $strap_layers Metal1]}]
+foreach layer [dict keys $strap_layers] {
+  if {[lsearch $layer_names $layer] > [lsearch $layer_names $supply_pin_layer]} {
+    set grid_ok 0
+  }
+}
+report $grid_ok supply "straps on {[lsort [dict keys $strap_layers]]}"
+
+# Each SRAM's Metal4 supply pins need Metal5 straps with vias down to them
+set unfed {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set vias 0
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] && [overlaps $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+            if {[[$via getBottomLayer] getName] eq "Metal4"} {
+              incr vias
+            }
+          }
+        }
+      }
+    }
+    if {$vias == 0} {
+      lappend unfed "[$inst getName] $net_name"
+    }
+  }
+}
+report [expr {[llength $macros] > 0 && [llength $unfed] == 0}] supply \
+  "SRAM supply pins joined to Metal5, missing: [lrange $unfed 0 3]"
+
+# ==========================================================================
+# Scan chains
+# ==========================================================================
+
+proc is_scan_flop {master} {
+  expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}
+}
+proc is_latch {master} {
+  expr {[$master findMTerm GATE_N] ne "NULL" || [$master findMTerm GATE] ne "NULL"}
+}
+proc is_buffer {master} {
+  set inputs  0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![$master isBlock] && ![is_latch $master]}
+}
+
+# Scan elements reached from a net, through buffers and inverters
+proc scan_targets {net} {
+  set targets {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match test_so* [$bterm getName]]} {
+        lappend targets [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set pin    [[$iterm getMTerm] getName]
+      if {[is_scan_flop $master] && $pin eq "SCD"} {
+        lappend targets [list flop $inst]
+      } elseif {[is_latch $master] && $pin eq "D"} {
+        lappend targets [list latch $inst]
+      } elseif {[is_buffer $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+# Scan enable pins reached from a port with an even number of inversions
+proc scan_enable_pins {port} {
+  set reached {}
+  set nets [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
+  set seen {}
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] eq "SCE" && !$inverted} {
+        dict set reached $iterm 1
+      } elseif {[is_buffer $master]} {
+        set flip [string match *inv* [$master getName]]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [list [$output getNet] [expr {$inverted ^ $flip}]]
+          }
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+set lengths {}
+set on_chain [dict create]
+set chain_problems {}
+set scan_enables [scan_enable_pins test_se]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "test_si\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend chain_problems "test_si\[$chain\] missing"
+    continue
+  }
+  set net    [$port getNet]
+  set length 0
+  set end    ""
+  while {1} {
+    set targets [scan_targets $net]
+    if {[llength $targets] != 1} {
+      set end [expr {$length == 0 && [llength $targets] == 0 ? "not stitched" \
+        : "[llength $targets] scan inputs after $length flops"}]
+      break
+    }
+    lassign [lindex $targets 0] kind object
+    if {$kind eq "port"} {
+      if {[$object getName] ne "test_so\[$chain\]"} {
+        set end "ends on [$object getName]"
+      }
+      break
+    }
+    if {[dict exists $on_chain $object]} {
+      set end "loops at [$object getName]"
+      break
+    }
+    dict set on_chain $object $chain
+    if {$kind eq "flop"} {
+      incr length
+    }
+    set net "NULL"
+    foreach iterm [$object getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      set end "open after [$object getName]"
+      break
+    }
+  }
+  if {$end ne ""} {
+    lappend chain_problems "chain $chain $end"
+  }
+  lappend lengths $length
+}
+report [expr {[llength $chain_problems] == 0}] scan \
+  "$chain_count chains from test_si to test_so: [lrange $chain_problems 0 3]"
+
+set plain_flops 0
+set unchained   0
+set loose_enables 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(sg13g2_)(df.*)$} [$master getName] -> prefix rest] \
+      && [[ord::get_db] findMaster ${prefix}s${rest}] ne "NULL"} {
+    incr plain_flops
+  } elseif {[is_scan_flop $master] && ![dict exists $on_chain $inst]} {
+    incr unchained
+  }
+  set enable [$inst findITerm SCE]
+  if {$enable ne "NULL" && ![dict exists $scan_enables $enable]} {
+    incr loose_enables
+  }
+}
+report [expr {$plain_flops == 0 && $unchained == 0 && $loose_enables == 0}] scan \
+  "$plain_flops flops without scan, $unchained scan flops off the chains, $loose_enables SCE pins not driven by test_se"
+
+set longest  [tcl::mathfunc::max 0 {*}$lengths]
+set shortest [tcl::mathfunc::min $longest {*}$lengths]
+report [expr {$longest > 0 && [llength $chain_problems] == 0 \
+  && ($longest - $shortest) <= $chain_balance * $longest}] scan \
+  "chain lengths {$lengths}, allowed spread [expr {round($chain_balance * 100)}]%"
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

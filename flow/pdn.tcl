@@ -36,7 +36,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # and stops on the unjoined rows (PDN-0179).
 define_pdn_grid -name mesh -voltage_domains CORE
 
-add_pdn_stripe -grid mesh -layer Metal5 -width 2.00 -pitch 75.60 -offset 18.90
+# Each Metal5 strap lies on a rail of its own net (VSS every 7.56 um from
+# the core edge, VDD 3.78 um above), because the rails' via stacks pass
+# through Metal5 and would short a strap of the other net (PDN-0252).
+add_pdn_stripe -grid mesh -layer Metal5 -width 2.00 -pitch 75.60 -offset 15.12 \
+  -spacing 32.02 -starts_with GROUND
 
 add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
 

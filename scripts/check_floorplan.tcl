@@ -434,6 +434,64 @@ foreach layer [dict keys $strap_layers] {
 }
 report $grid_ok supply "straps on {[lsort [dict keys $strap_layers]]}"
 
+# Supply shapes of the two nets must not touch on any metal layer. The VSS
+# shapes are filed in 20 um bins, and each VDD shape is compared with the
+# shapes in its bins.
+proc supply_shapes {net_name} {
+  set shapes {}
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+set bin   [expr {20 * $dbu}]
+set filed [dict create]
+foreach shape [supply_shapes VSS] {
+  lassign $shape layers x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      foreach layer $layers {
+        dict lappend filed $layer,$bx,$by [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+set shorts {}
+foreach shape [supply_shapes VDD] {
+  lassign $shape layers x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      foreach layer $layers {
+        if {![dict exists $filed $layer,$bx,$by]} {
+          continue
+        }
+        foreach other [dict get $filed $layer,$bx,$by] {
+          lassign $other a0 b0 a1 b1
+          if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+            lappend shorts [format "%s (%.2f, %.2f)" $layer [um $x0] [um $y0]]
+          }
+        }
+      }
+    }
+  }
+}
+set shorts [lsort -unique $shorts]
+report [expr {[llength $shorts] == 0}] supply \
+  "[llength $shorts] places where VDD touches VSS: [lrange $shorts 0 2]"
+
 # Each SRAM's Metal4 supply pins need Metal5 straps with vias down to them
 set unfed {}
 foreach inst $macros {

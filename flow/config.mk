@@ -59,8 +59,9 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Scan flops replace the plain ones before the grid is built, because the
-# replacement fails on IHP once the grid exists.
+# Scan flops replace the plain ones after the floorplan and before the
+# grid, because the flow's own scan replacement crashes on IHP once the
+# grid exists.
 export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_ENABLE  = test_se
 
@@ -70,7 +71,8 @@ export SCAN_ENABLE  = test_se
 
 export PLACE_DENSITY = 0.60
 
-# Chains are stitched by location once the cells have places.
+# Chains are stitched by location once the cells have places. No chain
+# ends on the first stage of a synchronizer (first_q of sds_sync2).
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS            = 8
 export SCAN_IN                = test_si

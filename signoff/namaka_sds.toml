@@ -1,0 +1,122 @@
+# ==========================================================================
+# namaka_sds.toml : sign-off configuration of the block
+# ==========================================================================
+
+include = ["signoff/namaka_sds.limits.toml", "signoff/bench.toml"]
+design  = "design.json"
+
+# ==========================================================================
+# Built views
+# ==========================================================================
+
+[files]
+synth = "build/flow/synth/namaka_sds.v"
+def   = "build/flow/final/namaka_sds.def"
+gds   = "build/flow/final/namaka_sds.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ==========================================================================
+# Timing
+# ==========================================================================
+
+[timing]
+max_fanout  = 8
+max_slew_ns = 2.5074
+
+# Every port is taken to be driven by, and to drive, a drive-4 repeater of
+# the ASIC top at the block edge. 15 fF covers that repeater's input (3.5 fF)
+# and about 60 um of top-level wire at 0.17 fF/um.
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 15
+
+# The tester drives test_si and test_se and samples test_so through the same
+# top-level repeaters as the functional pins. A quarter of the period each
+# way leaves half of it to the block, at the 40 ns shift period and at the
+# core period alike. In scan test the core reset is such an input too.
+[[timing.port]]
+name       = ["test_si*", "test_so*", "test_se", "rst_core_n"]
+input_pct  = [0, 25]
+output_pct = [0, 25]
+
+# In scan test the functional ports keep their functional budgets, timed
+# against the single core clock.
+[[timing.port]]
+name      = ["fill_*", "req_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name      = ["h*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["g0_*", "g1_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 8.5]
+output_ns = [0.0, 7.7]
+
+[[timing.port]]
+name      = ["g2_*", "g3_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 17.0]
+output_ns = [0.0, 15.3]
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request_q", "u_ahb.acknowledge_q", "u_ahb.armed_q"]
+reason = "AHB bridge handshake levels, each through an sds_sync2 of two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.cross_addr_q", "u_ahb.cross_write_q", "u_ahb.cross_wdata_q", "u_ahb.read_q"]
+reason = "address, write flag and write data are held while the request is high, and the read word from the strobe until the acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, released through the two-stage synchronizer in sds_clkrst"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "in scan test the reset synchronizer is bypassed and the tester drives rst_core_n as an input timed against the core clock"
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { test_se = 0, test_mode = 0 }
+ports  = ["test_si*", "test_so*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis, and the RTL has the scan ports with test_so tied low"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "lockup latches where a scan chain changes clock tree"

@@ -118,5 +118,30 @@ reason = "scan flops, chains and lockup latches are added after synthesis, and t
 
 [[allow]]
 what   = "latch"
-names  = ["*lockup*"]
+names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree"
+
+# ==========================================================================
+# Unread bus inputs
+# ==========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]",
+          "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]",
+          "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]",
+          "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]",
+          "haddr[30]", "haddr[31]"]
+reason = "only haddr[11:2] select a word register, and the upper bits are ignored (Interface Specification, section 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+          "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
+          "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a writable bit above bit 15 (Interface Specification, section 5.2)"

@@ -1,5 +1,5 @@
 # ==========================================================================
-# insertion.tcl : clock insertion delay of each tree from the core root
+# insertion.tcl : insertion delay of each tree from the core root
 # ==========================================================================
 
 source [file join [file dirname [info script]] session.tcl]

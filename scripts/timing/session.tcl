@@ -4,6 +4,7 @@
 
 set timing_root [file normalize [file join [file dirname [info script]] .. ..]]
 
+# The SRAM's fast view is characterized at -55 C, the nearest to the cells'.
 set timing_corners {
     slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
     fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}

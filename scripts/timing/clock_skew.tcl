@@ -10,9 +10,12 @@ timing_guard {
     load_session
     set failed 0
 
+    # The divider registers stand apart from the core tree's balancing.
+    set dividers [divider_registers]
     set by_clock [dict create]
     dict for {tree sinks} [clock_trees] {
         dict for {instance arrival} [sink_latencies $sinks] {
+            if {$instance in $dividers} continue
             dict set by_clock [lindex $arrival 0] $instance $arrival
         }
     }

@@ -175,6 +175,23 @@ proc clock_trees {} {
     return $trees
 }
 
+# The divider registers: the drivers of the divided clock muxes' functional
+# inputs. They sit on an early tap of the core tree, apart from its balancing.
+proc divider_registers {} {
+    set found {}
+    foreach tree {half quarter} {
+        set input [get_pins u_clkrst/u_${tree}_mux/u_cell/A0]
+        set drivers [$input connected_pin_iterator]
+        while {[$drivers has_next]} {
+            set pin [$drivers next]
+            if {[$pin is_driver] && ![$pin is_top_level_port]} { lappend found [$pin instance] }
+        }
+        $drivers finish
+    }
+    if {[llength $found] != 2} { error "found [llength $found] divider registers at the clock muxes, not 2" }
+    return $found
+}
+
 # {clock latency} of a pin: the arrival of the clock's rising edge in ns,
 # from the core root for generated clocks, midway between early and late.
 proc rise_arrival {pin} {

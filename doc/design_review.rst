@@ -114,7 +114,7 @@ The following table lists the findings of the first review. Runs named
      - medium
      - A fill that is not its pin's next outstanding slot is accepted,
        dropped and counted, and the controller is reset with ``rst_core_n``.
-     - ``+test=stale_fill``
+     - ``+test=reset_fills``
      - open
    * - DR-10
      - At ``SLICE_DEPTH`` 3, slice n loses to a write and slice n+1 of the
@@ -196,7 +196,7 @@ outcomes.
      - Fixed. The bits of each pin run on across loads, pad, launch and
        capture cycles use none, and a run starts at bit 0 of the pin's next
        slot (Interface Specification, section 1.3).
-     - ``+test=padding`` with lengths that are not multiples of 32
+     - ``+test=chains`` with lengths that are not multiples of 32
      - open
    * - R2-3
      - Scan capture is untimed in both sign-off modes, since ``func`` holds
@@ -216,7 +216,7 @@ outcomes.
        discards the requests that it had accepted, now stated in the
        Interface Specification, section 3.3, and in the Namaka-SDS
        Integration Notes.
-     - ``+test=stale_fill`` with slot 0 outstanding
+     - ``+test=reset_fills`` with slot 0 outstanding
      - open
    * - R2-5
      - A core reset clears the core-side request synchronizer to 0, which

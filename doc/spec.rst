@@ -724,7 +724,7 @@ sequence (section 4.2).
    * - ``+test=fabric_reset``
      - ``hresetn`` alone in mid-traffic, including a one-cycle pulse in each
        handshake phase, with an access in the first cycle after release
-   * - ``+test=stale_fill``
+   * - ``+test=reset_fills``
      - fill words of requests made before a core reset, with slot 0
        outstanding
    * - ``+test=fill_order``
@@ -733,17 +733,17 @@ sequence (section 4.2).
    * - ``+test=coincidence``
      - all 32 pins at one slot number, a fill and a read on one bank in one
        cycle, and out-of-order return at ``SLICE_DEPTH`` 3
-   * - ``+test=padding``
+   * - ``+test=chains``
      - chain lengths below ``SHIFT_LEN`` and not multiples of 32 (33 among
        them), streams continuing across loads
-   * - ``+test=fail_count``
+   * - ``+test=fails``
      - mismatches under the mask, saturation at 0xFFFF, a write and a count
        in one cycle
    * - ``+test=underrun``
      - a controller stall at a slice boundary, with wait cycles,
        ``STATUS.UNDERRUN`` and ``STATUS.WAITING``, and no bit lost or
        repeated
-   * - ``+test=regs``
+   * - ``+test=registers``
      - the register map, ERROR on sizes other than a word, unmapped
        addresses, write-1-to-clear
    * - ``+test=random``

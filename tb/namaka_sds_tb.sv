@@ -1,0 +1,2204 @@
+// ==========================================================================
+// namaka_sds_tb.sv : self-checking top-level testbench of Namaka-SDS
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module namaka_sds_tb;
+  import sds_model::*;
+
+`ifdef SDS_SLICE_DEPTH
+  localparam int DEPTH = `SDS_SLICE_DEPTH;
+`else
+  localparam int DEPTH = 2;
+`endif
+
+  localparam real HCLK_NS     = 20.0;
+  localparam real HCLK_START  = 3.17;
+  localparam real CORE_START  = 1.3;
+  localparam int  WINDOW      = 16384;
+  localparam int  MAX_ERRORS  = 40;
+
+  // ------------------------------------------------------------------------
+  // Run options and random numbers
+  // ------------------------------------------------------------------------
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 8.51;
+  real         watchdog_ns = 2.0e6;
+  bit          options_read = 1'b0;
+  bit          verbose = 1'b0;
+  int unsigned rng = 32'h1234_5678;
+
+  function automatic int unsigned rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int rand_range(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'(rand32() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+  logic    clk_core = 1'b0;
+  logic    hclk = 1'b0;
+  longint  core_edge = 0;
+  realtime core_rise_time = 0.0;
+
+  // The edge counter moves before the clock rises, so every process woken
+  // by the edge sees the index of that edge.
+  initial begin
+    wait (options_read);
+    #(CORE_START);
+    forever begin
+      core_edge = core_edge + 1;
+      core_rise_time = $realtime;
+      clk_core = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(HCLK_START);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_NS / 2.0);
+      hclk = 1'b0;
+      #(HCLK_NS / 2.0);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Design
+  // ------------------------------------------------------------------------
+  logic        rst_core_n = 1'b1;
+  logic        hresetn = 1'b1;
+
+  logic        fill_valid = 1'b0;
+  logic        fill_ready;
+  logic [11:0] fill_addr = '0;
+  logic [63:0] fill_data = '0;
+  logic        req_valid;
+  logic        req_ready = 1'b0;
+  logic [4:0]  req_pin;
+  logic [11:0] req_addr;
+
+  logic        hsel = 1'b0;
+  logic [31:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+
+  logic [3:0]  g0_stim, g1_stim, g2_stim, g3_stim;
+  logic [3:0]  g0_stim_oe, g1_stim_oe, g2_stim_oe, g3_stim_oe;
+  logic        g0_se, g1_se, g2_se, g3_se;
+  logic        g0_sclk, g1_sclk, g2_sclk, g3_sclk;
+  logic [3:0]  resp_drive [GROUPS];
+
+  logic        test_mode = 1'b0;
+  logic        test_se = 1'b0;
+  logic [7:0]  test_si = '0;
+  logic [7:0]  test_so;
+
+  namaka_sds dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_addr  (fill_addr),
+    .fill_data  (fill_data),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_pin    (req_pin),
+    .req_addr   (req_addr),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hrdata     (hrdata),
+    .hresp      (hresp),
+    .g0_stim    (g0_stim),
+    .g0_stim_oe (g0_stim_oe),
+    .g0_resp    (resp_drive[0]),
+    .g0_se      (g0_se),
+    .g0_sclk    (g0_sclk),
+    .g1_stim    (g1_stim),
+    .g1_stim_oe (g1_stim_oe),
+    .g1_resp    (resp_drive[1]),
+    .g1_se      (g1_se),
+    .g1_sclk    (g1_sclk),
+    .g2_stim    (g2_stim),
+    .g2_stim_oe (g2_stim_oe),
+    .g2_resp    (resp_drive[2]),
+    .g2_se      (g2_se),
+    .g2_sclk    (g2_sclk),
+    .g3_stim    (g3_stim),
+    .g3_stim_oe (g3_stim_oe),
+    .g3_resp    (resp_drive[3]),
+    .g3_se      (g3_se),
+    .g3_sclk    (g3_sclk),
+    .test_mode  (test_mode),
+    .test_se    (test_se),
+    .test_si    (test_si),
+    .test_so    (test_so)
+  );
+
+  // Group ports as arrays
+  logic [3:0] stim_w [GROUPS];
+  logic [3:0] oe_w [GROUPS];
+  logic       se_w [GROUPS];
+  logic       sclk_w [GROUPS];
+
+  assign stim_w[0] = g0_stim;
+  assign stim_w[1] = g1_stim;
+  assign stim_w[2] = g2_stim;
+  assign stim_w[3] = g3_stim;
+  assign oe_w[0]   = g0_stim_oe;
+  assign oe_w[1]   = g1_stim_oe;
+  assign oe_w[2]   = g2_stim_oe;
+  assign oe_w[3]   = g3_stim_oe;
+  assign se_w[0]   = g0_se;
+  assign se_w[1]   = g1_se;
+  assign se_w[2]   = g2_se;
+  assign se_w[3]   = g3_se;
+  assign sclk_w[0] = g0_sclk;
+  assign sclk_w[1] = g1_sclk;
+  assign sclk_w[2] = g2_sclk;
+  assign sclk_w[3] = g3_sclk;
+
+  // ------------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------------
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Model state
+  // ------------------------------------------------------------------------
+  stream_model streams = new(1);
+  reg_model    regs = new(DEPTH);
+
+  // ------------------------------------------------------------------------
+  // Resets and divided-clock phase
+  // ------------------------------------------------------------------------
+  bit     checks_on = 1'b0;
+  bit     core_in_reset = 1'b0;
+  longint reset_assert_edge = 0;
+  longint release_edge = 0;
+  longint origin_half = 0;
+  longint origin_quarter = 0;
+  bit     phase_reported = 1'b0;
+  int     core_resets = 0;
+
+  function automatic int group_period(int g);
+    return (g < 2) ? 2 : 4;
+  endfunction
+
+  function automatic longint group_origin(int g);
+    return (g < 2) ? origin_half : origin_quarter;
+  endfunction
+
+  // Position of the latest core edge inside the group cycle, or -1 before
+  // the first divided edge
+  function automatic int cycle_position(int g);
+    longint origin;
+    origin = group_origin(g);
+    if (core_in_reset || core_edge < origin) return -1;
+    return int'((core_edge - origin) % group_period(g));
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Group monitors and DUT model
+  // ------------------------------------------------------------------------
+  group_run   runs [GROUPS];
+  bit         run_started [GROUPS];
+  bit         run_confirmed [GROUPS];
+  longint     arm_edge [GROUPS];
+  longint     end_edge [GROUPS];
+  int         idle_after_arm [GROUPS];
+  bit         broken [GROUPS];
+  bit         in_wait [GROUPS];
+  longint     wait_start_edge [GROUPS];
+  int         underrun_events [GROUPS];
+  int         underrun_flag [GROUPS];
+  bit         strict_no_underrun [GROUPS];
+  cycle_e     cycle_kind [GROUPS];
+  logic [3:0] cycle_stim [GROUPS];
+  logic [3:0] cycle_oe [GROUPS];
+  logic       cycle_se [GROUPS];
+  logic [3:0] expect_stim [GROUPS];
+  logic [3:0] expect_oe [GROUPS];
+  logic [3:0] resp_value [GROUPS];
+  longint     shift_cycles [GROUPS];
+  longint     fail_events [FAIL_PINS];
+  longint     fail_base_low [FAIL_PINS];
+  longint     fail_base_high [FAIL_PINS];
+  int         inject_percent = 0;
+
+  // Drain window of the workload
+  longint     window_start = -1;
+  longint     window_loads = 0;
+  longint     window_waits = 0;
+
+  localparam int UFLAG_CLEAR = 0;
+  localparam int UFLAG_SET   = 1;
+  localparam int UFLAG_OPEN  = 2;
+
+  initial begin
+    for (int g = 0; g < GROUPS; g++) begin
+      runs[g]             = null;
+      run_started[g]      = 1'b0;
+      run_confirmed[g]    = 1'b0;
+      arm_edge[g]         = 0;
+      end_edge[g]         = 0;
+      idle_after_arm[g]   = 0;
+      broken[g]           = 1'b0;
+      in_wait[g]          = 1'b0;
+      wait_start_edge[g]  = 0;
+      underrun_events[g]  = 0;
+      underrun_flag[g]    = UFLAG_CLEAR;
+      strict_no_underrun[g] = 1'b0;
+      cycle_kind[g]       = CYCLE_IDLE;
+      cycle_stim[g]       = '0;
+      cycle_oe[g]         = '0;
+      cycle_se[g]         = 1'b0;
+      expect_stim[g]      = '0;
+      expect_oe[g]        = '0;
+      resp_value[g]       = '0;
+      resp_drive[g]       = '0;
+      shift_cycles[g]     = 0;
+    end
+    for (int j = 0; j < FAIL_PINS; j++) begin
+      fail_events[j]    = 0;
+      fail_base_low[j]  = 0;
+      fail_base_high[j] = 0;
+    end
+  end
+
+  function automatic void group_error(int g, string message);
+    if (broken[g]) return;
+    fail($sformatf("group %0d: %s", g, message));
+    broken[g] = 1'b1;
+  endfunction
+
+  // Null-safe views of a run, since && on a null handle is not short-circuited everywhere
+  function automatic bit ended(group_run r);
+    if (r == null) return 1'b1;
+    return r.done();
+  endfunction
+
+  function automatic bit running(int g);
+    return !ended(runs[g]);
+  endfunction
+
+  function automatic bit confirmed_running(int g);
+    if (!running(g)) return 1'b0;
+    return run_confirmed[g];
+  endfunction
+
+  function automatic bit shifting(int g);
+    if (!running(g)) return 1'b0;
+    return runs[g].shifted;
+  endfunction
+
+  // Slices of a pin whose first bit has been used since the core reset
+  function automatic int unsigned slices_consumed(int p);
+    int g;
+    g = p / 8;
+    if (runs[g] == null) return slices_done_count(p);
+    if (!run_started[g]) return slices_done_count(p);
+    return slices_done_count(p) + runs[g].slices_started(p % 8);
+    return slices_done_count(p);
+  endfunction
+
+  // One cycle of a group, seen at the core falling edge after its start
+  task automatic classify(int g);
+    cycle_e     kind;
+    group_run   r;
+    logic [1:0] s;
+    logic [2:0] c;
+    logic       driven;
+    int         j;
+
+    kind = sclk_w[g] ? (se_w[g] ? CYCLE_SHIFT : CYCLE_CAPTURE) : (se_w[g] ? CYCLE_WAIT : CYCLE_IDLE);
+    cycle_kind[g] = kind;
+    cycle_stim[g] = stim_w[g];
+    cycle_oe[g]   = oe_w[g];
+    cycle_se[g]   = se_w[g];
+    r = runs[g];
+
+    // Responses not sampled in this cycle are driven wrong on purpose
+    resp_drive[g] <= 4'(rand32());
+
+    if (kind != CYCLE_SHIFT && (stim_w[g] != 4'h0 || oe_w[g] != 4'h0)) begin
+      group_error(g, $sformatf("stim %h stim_oe %h in a %s cycle", stim_w[g], oe_w[g], kind.name()));
+    end
+
+    if (kind != CYCLE_WAIT) in_wait[g] = 1'b0;
+    if (verbose && r != null) begin
+      if (!run_started[g] && kind != CYCLE_IDLE) note($sformatf("group %0d leaves idle", g));
+      if (!r.shifted && kind == CYCLE_SHIFT) note($sformatf("group %0d shifts", g));
+    end
+
+    case (kind)
+      CYCLE_IDLE: begin
+        if (r != null) begin
+          if (run_started[g] && r.done()) begin
+            finish_run(g);
+          end else if (run_started[g]) begin
+            group_error(g, $sformatf("idle in load %0d position %0d of %0d loads", r.load, r.position, r.cfg.loads));
+            finish_run(g);
+          end else begin
+            idle_after_arm[g]++;
+            if (idle_after_arm[g] > 400) begin
+              group_error(g, "run did not start after START");
+              finish_run(g);
+            end
+          end
+        end
+      end
+
+      CYCLE_WAIT: begin
+        if (ended(r)) begin
+          group_error(g, "wait cycle without a run");
+        end else begin
+          run_started[g] = 1'b1;
+          if (r.next_cycle() != CYCLE_SHIFT) group_error(g, "wait cycle inside the capture cycles");
+          if (r.shifted) begin
+            if (!in_wait[g]) begin
+              underrun_events[g]++;
+              underrun_flag[g] = UFLAG_SET;
+              wait_start_edge[g] = core_edge;
+              if (strict_no_underrun[g]) group_error(g, $sformatf("underrun at load %0d position %0d", r.load, r.position));
+              if (!r.needs_bit()) group_error(g, $sformatf("wait before position %0d, which uses no stream bit", r.position));
+            end
+            if (window_start >= 0 && core_edge >= window_start && core_edge < window_start + WINDOW) window_waits++;
+          end else if (!in_wait[g]) begin
+            wait_start_edge[g] = core_edge;
+          end
+          in_wait[g] = 1'b1;
+        end
+      end
+
+      CYCLE_SHIFT: begin
+        if (ended(r)) begin
+          group_error(g, "shift cycle without a run");
+        end else if (r.next_cycle() != CYCLE_SHIFT) begin
+          group_error(g, $sformatf("shift cycle at capture position %0d of load %0d", r.position, r.load));
+        end else begin
+          run_started[g] = 1'b1;
+          shift_cycles[g]++;
+          for (int k = 0; k < 4; k++) begin
+            s = r.stim_expected(streams, k);
+            expect_stim[g][k] = s[0];
+            expect_oe[g][k]   = s[1];
+          end
+          for (int k = 4; k < 8; k++) begin
+            c = r.compare_expected(streams, k);
+            j = 4 * g + k - 4;
+            if (c[0] && !c[2]) begin
+              driven = c[1] ^ chance(inject_percent);
+              if (driven != c[1]) fail_events[j]++;
+            end else begin
+              driven = rand32() % 2;
+            end
+            resp_value[g][k - 4] = driven;
+          end
+          if (window_start >= 0 && core_edge >= window_start && core_edge < window_start + WINDOW) begin
+            for (int k = 0; k < 8; k++) begin
+              if (uses_bit(r.cfg, k, r.position) && r.bits_used[k] % SLICE_BITS == 0) window_loads++;
+            end
+          end
+          r.advance();
+          if (r.done()) end_edge[g] = core_edge;
+        end
+      end
+
+      CYCLE_CAPTURE: begin
+        if (ended(r)) begin
+          group_error(g, "capture cycle without a run");
+        end else if (r.next_cycle() != CYCLE_CAPTURE) begin
+          group_error(g, $sformatf("capture cycle at shift position %0d of load %0d", r.position, r.load));
+        end else begin
+          r.advance();
+          if (r.done()) end_edge[g] = core_edge;
+        end
+      end
+    endcase
+  endtask
+
+  // Group outputs at every core falling edge
+  task automatic monitor_group(int g);
+    int position;
+    bit pulse_expected;
+
+    if (!checks_on) return;
+    position = cycle_position(g);
+
+    if (position < 0) begin
+      if (sclk_w[g] !== 1'b0 || se_w[g] !== 1'b0 || stim_w[g] !== 4'h0 || oe_w[g] !== 4'h0) begin
+        if (!core_in_reset || core_edge > reset_assert_edge) begin
+          group_error(g, $sformatf("outputs not cleared in core reset (sclk %b se %b stim %h oe %h)",
+                                   sclk_w[g], se_w[g], stim_w[g], oe_w[g]));
+        end
+      end
+      return;
+    end
+
+    if (position == 0) begin
+      if (!broken[g]) classify(g);
+      return;
+    end
+
+    // Later core cycles of the same group cycle
+    pulse_expected = (cycle_kind[g] inside {CYCLE_SHIFT, CYCLE_CAPTURE}) && position < group_period(g) / 2;
+    if (sclk_w[g] !== pulse_expected) begin
+      group_error(g, $sformatf("sclk %b at core cycle %0d of a %s cycle", sclk_w[g], position, cycle_kind[g].name()));
+    end
+    if (stim_w[g] !== cycle_stim[g] || oe_w[g] !== cycle_oe[g] || se_w[g] !== cycle_se[g]) begin
+      group_error(g, "stim, stim_oe or se changed inside a group cycle");
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    for (int g = 0; g < GROUPS; g++) monitor_group(g);
+  end
+
+  // DUT side: sample at the falling edge of the forwarded clock, drive the
+  // response for the sample that ends the cycle
+  task automatic dut_sample(int g);
+    if (!checks_on || core_in_reset || broken[g]) return;
+    if (cycle_kind[g] == CYCLE_SHIFT) begin
+      if (stim_w[g] !== expect_stim[g] || oe_w[g] !== expect_oe[g]) begin
+        group_error(g, $sformatf("shift %0d: stim %h stim_oe %h, expected %h %h",
+                                 shift_cycles[g], stim_w[g], oe_w[g], expect_stim[g], expect_oe[g]));
+      end
+      if (se_w[g] !== 1'b1) group_error(g, "se fell before the end of a shift cycle");
+      resp_drive[g] <= resp_value[g];
+    end else if (cycle_kind[g] != CYCLE_CAPTURE) begin
+      group_error(g, $sformatf("sclk fell in a %s cycle", cycle_kind[g].name()));
+    end
+  endtask
+
+  always @(negedge g0_sclk) dut_sample(0);
+  always @(negedge g1_sclk) dut_sample(1);
+  always @(negedge g2_sclk) dut_sample(2);
+  always @(negedge g3_sclk) dut_sample(3);
+
+  // Forwarded clocks rise only on the edges of their divided clock
+  task automatic sclk_rise(int g);
+    longint origin;
+    if (!checks_on) return;
+    if (core_in_reset || $realtime != core_rise_time) begin
+      group_error(g, "sclk rose away from a core clock edge");
+      return;
+    end
+    origin = group_origin(g);
+    if (core_edge >= origin && (core_edge - origin) % group_period(g) == 0) return;
+    if (!phase_reported) begin
+      fail($sformatf("group %0d: sclk rose at core edge %0d, divided edges expected from edge %0d (reset released before edge %0d)",
+                     g, core_edge - release_edge, origin - release_edge, 0));
+      phase_reported = 1'b1;
+    end
+    // Follow the observed phase from here on, keeping quarter edges on half edges
+    if (g < 2) begin
+      origin_half = core_edge;
+      origin_quarter = core_edge;
+    end else begin
+      origin_quarter = core_edge;
+      origin_half = core_edge;
+    end
+  endtask
+
+  always @(posedge g0_sclk) sclk_rise(0);
+  always @(posedge g1_sclk) sclk_rise(1);
+  always @(posedge g2_sclk) sclk_rise(2);
+  always @(posedge g3_sclk) sclk_rise(3);
+
+  // ------------------------------------------------------------------------
+  // Pattern-memory controller
+  // ------------------------------------------------------------------------
+  typedef struct {
+    logic [11:0] addr;
+    logic [63:0] data;
+    longint      due;
+    longint      order;
+  } fill_word_t;
+
+  localparam int ORDER_OLDEST = 0;
+  localparam int ORDER_RANDOM = 1;
+  localparam int ORDER_BANK   = 2;
+
+  fill_word_t  pending [PINS][$];
+  fill_word_t  injected [$];
+  fill_word_t  stale [$];
+  logic [63:0] store [4096];
+  int unsigned requested [PINS];
+  int          allowance [PINS];
+  int unsigned slices_done [PINS];
+  logic [11:0] last_filled [PINS];
+  bit          has_filled [PINS];
+  bit          pin_stall [PINS];
+  int          pin_allow [PINS];
+  longint      request_order = 0;
+  longint      fills_taken = 0;
+  longint      requests_taken = 0;
+
+  // Knobs
+  int          lat_min = 4;
+  int          lat_max = 4;
+  int          req_ready_percent = 100;
+  int          gap_percent = 0;
+  int          fill_order = ORDER_OLDEST;
+  int          batch = 0;
+  int          ooo_percent = 0;
+  int          dup_percent = 0;
+  int          unrequested_percent = 0;
+  logic [31:0] inject_pins = '1;
+  longint      stall_until = 0;
+  bit          keep_stale = 1'b0;
+  int          forced_ooo_pin = -1;
+  int          forced_ooo_slot = 0;
+
+  // Offer in flight
+  bit          offer_injected = 1'b0;
+  int          offer_pin = -1;
+  int          last_bank = 0;
+  bit          batch_open = 1'b0;
+
+  // Request hand-shake
+  bit          request_held = 1'b0;
+  logic [4:0]  held_pin = '0;
+  logic [11:0] held_addr = '0;
+
+  // Drop accounting
+  longint      drop_events = 0;
+  longint      drop_base_low = 0;
+  longint      drop_base_high = 0;
+
+  // Drop count of the last 64 core edges, for reads that overlap drops
+  longint      drop_history [64];
+
+  // Fill burst of the workload
+  int          burst_state = 0;
+  longint      burst_cycles = 0;
+  longint      burst_words = 0;
+
+  initial begin
+    for (int p = 0; p < PINS; p++) begin
+      requested[p]   = 0;
+      allowance[p]   = 0;
+      slices_done[p] = 0;
+      last_filled[p] = '0;
+      has_filled[p]  = 1'b0;
+      pin_stall[p]   = 1'b0;
+      pin_allow[p]   = -1;
+    end
+    for (int a = 0; a < 4096; a++) store[a] = '0;
+    foreach (drop_history[i]) drop_history[i] = 0;
+  end
+
+  function automatic int unsigned slices_done_count(int p);
+    return slices_done[p];
+  endfunction
+
+  function automatic bit forbidden(int p, logic [11:0] a);
+    for (int i = 0; i < pending[p].size(); i++) begin
+      if (pending[p][i].addr == a) return 1'b1;
+    end
+    if (allowance[p] > 0 && a == slot_addr(p, int'(requested[p] % SLOTS))) return 1'b1;
+    if (req_valid === 1'b1 && req_addr == a) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit pin_blocked(int p);
+    return pin_stall[p] || pin_allow[p] == 0;
+  endfunction
+
+  task automatic controller_reset();
+    if (keep_stale) begin
+      for (int p = 0; p < PINS; p++) begin
+        for (int i = 0; i < pending[p].size(); i++) stale.push_back(pending[p][i]);
+      end
+    end
+    for (int p = 0; p < PINS; p++) begin
+      pending[p].delete();
+      requested[p]   = 0;
+      allowance[p]   = 0;
+      slices_done[p] = 0;
+      has_filled[p]  = 1'b0;
+    end
+    injected.delete();
+    fill_valid     <= 1'b0;
+    offer_injected = 1'b0;
+    offer_pin      = -1;
+    batch_open     = 1'b0;
+    request_held   = 1'b0;
+    burst_state    = 0;
+  endtask
+
+  task automatic accept_request();
+    fill_word_t  w;
+    int          p;
+    logic [11:0] expected;
+
+    p = int'(req_pin);
+    requests_taken++;
+    if (addr_pin(req_addr) != p) begin
+      fail($sformatf("request pin %0d with address %h of pin %0d", p, req_addr, addr_pin(req_addr)));
+    end
+    expected = slot_addr(p, int'(requested[p] % SLOTS));
+    if (req_addr != expected) begin
+      fail($sformatf("pin %0d requested %h (slot %0d), expected slot %0d", p, req_addr,
+                     addr_slot(req_addr), requested[p] % SLOTS));
+    end
+    if (allowance[p] <= 0) begin
+      fail($sformatf("pin %0d requested slot %0d beyond the slices of its run", p, addr_slot(req_addr)));
+    end
+    if (requested[p] + 1 > slices_consumed(p) + SLOTS + DEPTH) begin
+      fail($sformatf("pin %0d has %0d slots requested and %0d consumed", p, requested[p] + 1, slices_consumed(p)));
+    end
+    if (verbose) note($sformatf("request pin %0d slot %0d", p, addr_slot(req_addr)));
+    w.addr  = req_addr;
+    w.data  = streams.word(p, requested[p]);
+    w.due   = core_edge + rand_range(lat_min, lat_max);
+    w.order = request_order++;
+    store[req_addr] = w.data;
+    pending[p].push_back(w);
+    requested[p]++;
+    allowance[p]--;
+  endtask
+
+  task automatic fill_taken();
+    int p;
+    if (offer_injected) begin
+      drop_events++;
+      injected.pop_front();
+    end else if (offer_pin >= 0) begin
+      p = offer_pin;
+      last_filled[p] = pending[p][0].addr;
+      has_filled[p]  = 1'b1;
+      pending[p].pop_front();
+      if (pin_allow[p] > 0) pin_allow[p]--;
+      fills_taken++;
+    end
+  endtask
+
+  // Injected words are never the oldest open slot of their pin, so the
+  // design must drop every one of them.
+  task automatic maybe_inject();
+    fill_word_t w;
+    int         candidates[$];
+    int         p;
+    logic [11:0] a;
+
+    if (injected.size() > 0) return;
+    w.due   = core_edge;
+    w.order = 0;
+    w.data  = {rand32(), rand32()};
+
+    if (forced_ooo_pin >= 0) begin
+      p = forced_ooo_pin;
+      if (pending[p].size() >= 2 && addr_slot(pending[p][0].addr) == forced_ooo_slot) begin
+        w.addr = pending[p][1].addr;
+        w.data = ~pending[p][1].data;
+        injected.push_back(w);
+        forced_ooo_pin = -1;
+        note($sformatf("pin %0d: slot %0d offered ahead of slot %0d", p, forced_ooo_slot + 1, forced_ooo_slot));
+        return;
+      end
+    end
+
+    if (ooo_percent > 0 && chance(ooo_percent)) begin
+      for (int q = 0; q < PINS; q++) begin
+        if (inject_pins[q] && pending[q].size() >= 2) candidates.push_back(q);
+      end
+      if (candidates.size() > 0) begin
+        p = candidates[rand32() % candidates.size()];
+        w.addr = pending[p][1].addr;
+        injected.push_back(w);
+      end
+      return;
+    end
+
+    if (dup_percent > 0 && chance(dup_percent)) begin
+      for (int q = 0; q < PINS; q++) begin
+        if (inject_pins[q] && has_filled[q] && !forbidden(q, last_filled[q])) candidates.push_back(q);
+      end
+      if (candidates.size() > 0) begin
+        p = candidates[rand32() % candidates.size()];
+        w.addr = last_filled[p];
+        injected.push_back(w);
+      end
+      return;
+    end
+
+    if (unrequested_percent > 0 && chance(unrequested_percent)) begin
+      for (int q = 0; q < PINS; q++) if (inject_pins[q]) candidates.push_back(q);
+      if (candidates.size() == 0) return;
+      p = candidates[rand32() % candidates.size()];
+      a = slot_addr(p, int'(rand32() % SLOTS));
+      if (!forbidden(p, a)) begin
+        w.addr = a;
+        injected.push_back(w);
+      end
+    end
+  endtask
+
+  task automatic offer(fill_word_t w, bit is_injected, int p);
+    fill_valid     <= 1'b1;
+    fill_addr      <= w.addr;
+    fill_data      <= is_injected ? w.data : store[w.addr];
+    offer_injected = is_injected;
+    offer_pin      = p;
+    last_bank      = addr_bank(w.addr);
+  endtask
+
+  task automatic choose_offer();
+    int      candidates[$];
+    int      pick;
+    int      best;
+    longint  oldest;
+    int      distance;
+
+    fill_valid     <= 1'b0;
+    offer_injected = 1'b0;
+    offer_pin      = -1;
+    if (core_edge < stall_until) return;
+
+    maybe_inject();
+    if (injected.size() > 0 && injected[0].due <= core_edge) begin
+      if (!forbidden(addr_pin(injected[0].addr), injected[0].addr)) begin
+        offer(injected[0], 1'b1, addr_pin(injected[0].addr));
+        return;
+      end
+      injected.pop_front();
+    end
+
+    oldest = core_edge;
+    for (int p = 0; p < PINS; p++) begin
+      if (pending[p].size() > 0 && pending[p][0].due <= core_edge && !pin_blocked(p)) begin
+        candidates.push_back(p);
+        if (pending[p][0].due < oldest) oldest = pending[p][0].due;
+      end
+    end
+    if (candidates.size() == 0) begin
+      batch_open = 1'b0;
+      return;
+    end
+    if (batch > 0 && !batch_open) begin
+      if (candidates.size() < batch && core_edge - oldest < 48) return;
+      batch_open = 1'b1;
+    end
+    if (gap_percent > 0 && chance(gap_percent)) return;
+
+    pick = candidates[0];
+    case (fill_order)
+      ORDER_RANDOM: pick = candidates[rand32() % candidates.size()];
+      ORDER_BANK: begin
+        best = 99;
+        foreach (candidates[i]) begin
+          distance = (addr_bank(pending[candidates[i]][0].addr) - last_bank + BANKS) % BANKS;
+          if (distance < best) begin
+            best = distance;
+            pick = candidates[i];
+          end
+        end
+      end
+      default: begin
+        foreach (candidates[i]) begin
+          if (pending[candidates[i]][0].order < pending[pick][0].order) pick = candidates[i];
+        end
+      end
+    endcase
+    offer(pending[pick][0], 1'b0, pick);
+  endtask
+
+  task automatic measure_burst();
+    case (burst_state)
+      1: begin
+        if (fill_valid && fill_ready) begin
+          burst_state  = 2;
+          burst_cycles = 1;
+          burst_words  = 1;
+        end
+      end
+      2: begin
+        if (fill_valid) begin
+          burst_cycles++;
+          if (fill_ready) burst_words++;
+        end else begin
+          burst_state = 3;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Ports that must be quiet from reset assertion until the synchronizer releases
+  bit level_reported = 1'b0;
+
+  task automatic check_reset_levels();
+    string problem;
+    if (!checks_on || level_reported) return;
+    problem = "";
+    if (core_in_reset ? core_edge > reset_assert_edge : core_edge <= release_edge + 1) begin
+      if (fill_ready !== 1'b0) problem = "fill_ready high in core reset";
+      if (req_valid !== 1'b0) problem = "req_valid high in core reset";
+    end else if (core_edge >= release_edge + 3) begin
+      if (fill_ready !== 1'b1) problem = "fill_ready low outside core reset";
+    end
+    if (problem != "") begin
+      fail($sformatf("%s (core edge %0d after the reset release)", problem, core_edge - release_edge));
+      level_reported = 1'b1;
+    end
+  endtask
+
+  task automatic check_request_protocol();
+    if (request_held) begin
+      if (req_valid !== 1'b1 || req_pin != held_pin || req_addr != held_addr) begin
+        fail($sformatf("request for pin %0d at %h withdrawn or changed before it was taken", held_pin, held_addr));
+      end
+    end
+    request_held = (req_valid === 1'b1) && !req_ready;
+    held_pin     = req_pin;
+    held_addr    = req_addr;
+  endtask
+
+  always @(posedge clk_core) begin
+    check_reset_levels();
+    if (checks_on && !core_in_reset) begin
+      if (core_edge > release_edge + 1) check_request_protocol();
+      if (req_valid === 1'b1 && req_ready) accept_request();
+      if (fill_valid && fill_ready === 1'b1) fill_taken();
+      measure_burst();
+      drop_history[core_edge % 64] = drop_events;
+      if (!(fill_valid && fill_ready !== 1'b1)) choose_offer();
+      req_ready <= chance(req_ready_percent);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // AHB-Lite master and monitor
+  // ------------------------------------------------------------------------
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  logic dp_sel = 1'b0;
+  logic dp_transfer = 1'b0;
+  logic dp_other = 1'b0;
+  logic error_first = 1'b0;
+  logic other_ready = 1'b1;
+  int   fabric_reset_edges = 0;
+
+  assign hready = dp_other ? other_ready : (dp_sel ? hreadyout : 1'b1);
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      fabric_reset_edges++;
+      if (checks_on && fabric_reset_edges > 1 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+        fail("hreadyout low or hresp high in fabric reset");
+      end
+      dp_sel      <= 1'b0;
+      dp_transfer <= 1'b0;
+      dp_other    <= 1'b0;
+      error_first <= 1'b0;
+    end else begin
+      fabric_reset_edges = 0;
+      if (checks_on && dp_sel) begin
+        if (!dp_transfer) begin
+          if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("IDLE or BUSY transfer not answered with a zero-wait OKAY");
+        end else if (error_first) begin
+          if (hreadyout !== 1'b1 || hresp !== 1'b1) fail("ERROR response not held for its second cycle");
+        end else if (hreadyout === 1'b1 && hresp === 1'b1) begin
+          fail("ERROR response without its first cycle");
+        end
+      end
+      error_first <= dp_sel && dp_transfer && hresp === 1'b1 && hreadyout === 1'b0;
+      if (hready) begin
+        dp_sel      <= hsel;
+        dp_transfer <= hsel && htrans[1];
+        dp_other    <= !hsel && htrans[1];
+      end
+    end
+  end
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          timeout;
+  } ahb_result_t;
+
+  // Drives at the falling edge of the current hclk cycle and returns right
+  // after the rising edge that ends the data phase. The bench drives every
+  // AHB input at falling edges, so no input moves at a sampling edge.
+  task automatic ahb_at_edge(bit write, logic [31:0] addr, logic [31:0] wdata, logic [2:0] size,
+                             logic [1:0] trans, output ahb_result_t result);
+    @(negedge hclk);
+    ahb_from_negedge(write, addr, wdata, size, trans, result);
+  endtask
+
+  task automatic ahb_from_negedge(bit write, logic [31:0] addr, logic [31:0] wdata, logic [2:0] size,
+                                  logic [1:0] trans, output ahb_result_t result);
+    int n;
+    result.data    = '0;
+    result.error   = 1'b0;
+    result.waits   = 0;
+    result.timeout = 1'b0;
+    hsel   = 1'b1;
+    haddr  = addr;
+    hwrite = write;
+    hsize  = size;
+    htrans = trans;
+    n = 0;
+    do begin
+      @(posedge hclk);
+      n++;
+    end while (hready !== 1'b1 && n < 200);
+    if (n >= 200) fail($sformatf("AHB address phase to %h never accepted", addr));
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+    hwdata = wdata;
+    n = 0;
+    do begin
+      @(posedge hclk);
+      n++;
+    end while (hready !== 1'b1 && n < 200);
+    result.waits = n - 1;
+    if (n >= 200) begin
+      result.timeout = 1'b1;
+      fail($sformatf("AHB access to %h hangs", addr));
+    end
+    result.data  = hrdata;
+    result.error = (hresp === 1'b1);
+    if (verbose) note($sformatf("AHB %s %h %h %s after %0d waits", write ? "write" : "read", addr,
+                               write ? wdata : result.data, result.error ? "ERROR" : "OKAY", result.waits));
+  endtask
+
+  task automatic ahb(bit write, logic [31:0] addr, logic [31:0] wdata, output ahb_result_t result,
+                     input logic [2:0] size = 3'd2, input logic [1:0] trans = HTRANS_NONSEQ);
+    @(posedge hclk);
+    ahb_at_edge(write, addr, wdata, size, trans, result);
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data);
+    ahb_result_t r;
+    ahb(1'b1, {20'h0, addr}, data, r);
+    if (r.error) fail($sformatf("write of %h to %h answered ERROR", data, addr));
+    else regs.write(addr, data);
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data);
+    ahb_result_t r;
+    ahb(1'b0, {20'h0, addr}, '0, r);
+    if (r.error) fail($sformatf("read of %h answered ERROR", addr));
+    data = r.data;
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, string what = "");
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== expected) fail($sformatf("%s register %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Helpers of the tests
+  // ------------------------------------------------------------------------
+  task automatic wait_core(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_hclk(int n);
+    repeat (n) @(posedge hclk);
+  endtask
+
+  // Somewhere in the middle of a core cycle, away from both edges
+  task automatic to_core_middle();
+    @(posedge clk_core);
+    #(period_ns * (0.15 + 0.6 * real'(rand32() % 1000) / 1000.0));
+  endtask
+
+  task automatic on_core_reset();
+    core_in_reset     = 1'b1;
+    level_reported    = 1'b0;
+    reset_assert_edge = core_edge;
+    core_resets++;
+    controller_reset();
+    streams.core_reset();
+    regs.reset();
+    for (int g = 0; g < GROUPS; g++) begin
+      runs[g]          = null;
+      run_started[g]   = 1'b0;
+      run_confirmed[g] = 1'b0;
+      broken[g]        = 1'b0;
+      in_wait[g]       = 1'b0;
+      underrun_flag[g] = UFLAG_CLEAR;
+      cycle_kind[g]    = CYCLE_IDLE;
+    end
+    for (int j = 0; j < FAIL_PINS; j++) begin
+      fail_base_low[j]  = fail_events[j];
+      fail_base_high[j] = fail_events[j];
+    end
+    drop_base_low  = drop_events;
+    drop_base_high = drop_events;
+    window_start   = -1;
+  endtask
+
+  // Asserted at least 0.5 ns away from every core clock edge, because an
+  // asynchronous reset on an edge races the edge in zero-delay simulation
+  task automatic assert_core_reset();
+    real phase;
+    phase = $realtime - core_rise_time;
+    if (phase < 0.5 || phase > period_ns - 0.5 || (phase > period_ns / 2.0 - 0.5 && phase < period_ns / 2.0 + 0.5)) #1.0;
+    rst_core_n = 1'b0;
+    on_core_reset();
+  endtask
+
+  task automatic release_core_reset();
+    to_core_middle();
+    rst_core_n     = 1'b1;
+    release_edge   = core_edge + 1;
+    origin_half    = release_edge + 2;
+    origin_quarter = release_edge + 2;
+    phase_reported = 1'b0;
+    core_in_reset  = 1'b0;
+  endtask
+
+  // Polls ID until the fabric side answers OKAY again
+  task automatic wait_ahb_ready(int tries = 40);
+    ahb_result_t r;
+    for (int i = 0; i < tries; i++) begin
+      ahb(1'b0, {20'h0, ADDR_ID}, '0, r);
+      if (!r.error) begin
+        if (r.data !== regs.read(ADDR_ID)) fail($sformatf("ID reads %h", r.data));
+        return;
+      end
+    end
+    fail("fabric side still answers ERROR long after the core reset");
+  endtask
+
+  task automatic configure(int g, group_cfg_t c);
+    write_reg(addr_shift_len(g), c.shift_len);
+    write_reg(addr_loads(g), c.loads);
+    write_reg(addr_capture(g), c.capture);
+    for (int k = 0; k < 8; k++) write_reg(addr_chain_len(g, k), c.chain_len[k]);
+  endtask
+
+  // Arms the monitors of idle groups, then writes START
+  task automatic start_groups(logic [3:0] mask);
+    ahb_result_t   r;
+    group_cfg_t    c;
+    logic [3:0]    armed;
+    int unsigned   saved[PINS];
+
+    // BUSY falls a few core cycles after the last group cycle
+    for (int g = 0; g < GROUPS; g++) begin
+      while (mask[g] && runs[g] == null && core_edge <= end_edge[g] + 30) @(posedge clk_core);
+    end
+    armed = '0;
+    foreach (saved[p]) saved[p] = streams.next_slice[p];
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!mask[g] || runs[g] != null) continue;
+      c = regs.cfg(g);
+      if (!run_starts(c)) continue;
+      for (int k = 0; k < 8; k++) begin
+        if (requested[8 * g + k] != streams.next_slice[8 * g + k]) begin
+          fail($sformatf("pin %0d: %0d slices requested, %0d used by finished runs", 8 * g + k,
+                         requested[8 * g + k], streams.next_slice[8 * g + k]));
+        end
+      end
+      runs[g]           = new(g, c, streams);
+      run_started[g]    = 1'b0;
+      run_confirmed[g]  = 1'b0;
+      idle_after_arm[g] = 0;
+      broken[g]         = 1'b0;
+      arm_edge[g]       = core_edge;
+      for (int k = 0; k < 8; k++) allowance[8 * g + k] = slices_per_run(c, k);
+      armed[g] = 1'b1;
+    end
+    ahb(1'b1, {20'h0, ADDR_CTRL}, {28'h0, mask}, r);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!armed[g]) continue;
+      if (r.error) begin
+        if (run_started[g]) fail($sformatf("group %0d started by a START answered ERROR", g));
+        runs[g] = null;
+        for (int k = 0; k < 8; k++) begin
+          allowance[8 * g + k] = 0;
+          streams.next_slice[8 * g + k] = saved[8 * g + k];
+        end
+      end else begin
+        run_confirmed[g] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic finish_run(int g);
+    if (verbose) note($sformatf("group %0d run ends", g));
+    for (int k = 0; k < 8; k++) begin
+      if (allowance[8 * g + k] != 0 && !broken[g]) begin
+        group_error(g, $sformatf("pin %0d ended its run with %0d slices not requested", 8 * g + k, allowance[8 * g + k]));
+      end
+      allowance[8 * g + k] = 0;
+      slices_done[8 * g + k] += slices_per_run(runs[g].cfg, k);
+    end
+    runs[g]        = null;
+    run_started[g] = 1'b0;
+    in_wait[g]     = 1'b0;
+    end_edge[g]    = core_edge;
+  endtask
+
+  task automatic wait_idle(logic [3:0] mask, int max_cycles = 400000);
+    int n;
+    n = 0;
+    while (n < max_cycles) begin
+      bit busy;
+      busy = 1'b0;
+      for (int g = 0; g < GROUPS; g++) if (mask[g] && runs[g] != null) busy = 1'b1;
+      if (!busy) break;
+      @(posedge clk_core);
+      n++;
+    end
+    if (n >= max_cycles) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (mask[g] && runs[g] != null) begin
+          group_error(g, $sformatf("run not finished (load %0d position %0d)", runs[g].load, runs[g].position));
+          runs[g] = null;
+        end
+      end
+    end
+    wait_core(24);
+  endtask
+
+  // Counters are compared once the groups they follow are quiet
+  task automatic check_fail_counts(logic [15:0] pins = '1);
+    logic [31:0] data;
+    int          low;
+    int          high;
+    for (int j = 0; j < FAIL_PINS; j++) begin
+      if (!pins[j]) continue;
+      read_reg(addr_fail_count(j), data);
+      low  = saturate(fail_events[j] - fail_base_low[j]);
+      high = saturate(fail_events[j] - fail_base_high[j]);
+      if (data > high || data < low || data[31:16] != 0) begin
+        fail($sformatf("FAIL_COUNT %0d reads %0d, expected %0d to %0d", j, data, low, high));
+      end
+    end
+  endtask
+
+  task automatic clear_fail_count(int j);
+    longint previous;
+    previous = fail_events[j];
+    write_reg(addr_fail_count(j), 32'h0);
+    fail_base_high[j] = previous;
+    fail_base_low[j]  = fail_events[j];
+  endtask
+
+  // Words taken in the last 16 core cycles before the read may not be
+  // counted yet, and words taken during the read may be
+  task automatic check_fill_drops();
+    logic [31:0] data;
+    int          low;
+    int          high;
+    longint      settled;
+    settled = drop_history[(core_edge - 16) % 64];
+    if (settled < drop_base_low) settled = drop_base_low;
+    read_reg(ADDR_FILL_DROPS, data);
+    low  = saturate(settled - drop_base_low);
+    high = saturate(drop_events - drop_base_high);
+    if (data > high || data < low || data[31:16] != 0) begin
+      fail($sformatf("FILL_DROPS reads %0d, expected %0d to %0d", data, low, high));
+    end
+  endtask
+
+  task automatic clear_fill_drops();
+    longint previous;
+    previous = drop_events;
+    write_reg(ADDR_FILL_DROPS, 32'hFFFF_FFFF);
+    drop_base_high = previous;
+    drop_base_low  = drop_events;
+  endtask
+
+  // STATUS against the monitors, judged only where the answer is certain
+  task automatic check_status(string what = "");
+    logic [31:0] data;
+    bit          busy_before[GROUPS];
+    bit          idle_before[GROUPS];
+    bit          waiting_before[GROUPS];
+    bit          shifting_before[GROUPS];
+    int          events_before[GROUPS];
+    int          flag_before[GROUPS];
+    longint      edge_before;
+
+    edge_before = core_edge;
+    for (int g = 0; g < GROUPS; g++) begin
+      busy_before[g]     = confirmed_running(g);
+      idle_before[g]     = runs[g] == null && core_edge > end_edge[g] + 24;
+      waiting_before[g]  = in_wait[g] && core_edge > wait_start_edge[g] + 8;
+      shifting_before[g] = shifting(g) && !in_wait[g];
+      events_before[g]   = underrun_events[g];
+      flag_before[g]     = underrun_flag[g];
+    end
+    read_reg(ADDR_STATUS, data);
+    if (data[31:12] != 0) fail($sformatf("STATUS reads %h, unused bits set", data));
+    for (int g = 0; g < GROUPS; g++) begin
+      bit busy_now;
+      bit idle_now;
+      busy_now = confirmed_running(g);
+      idle_now = runs[g] == null;
+      if (busy_before[g] && busy_now && !data[g]) fail($sformatf("%s STATUS.BUSY[%0d] low during a run", what, g));
+      if (idle_before[g] && idle_now && data[g]) fail($sformatf("%s STATUS.BUSY[%0d] high with the group idle", what, g));
+      if (waiting_before[g] && in_wait[g] && !data[8 + g]) fail($sformatf("%s STATUS.WAITING[%0d] low in wait cycles", what, g));
+      if (idle_before[g] && idle_now && data[8 + g]) fail($sformatf("%s STATUS.WAITING[%0d] high with the group idle", what, g));
+      if (shifting_before[g] && events_before[g] == underrun_events[g] && shifting(g) && !in_wait[g]
+          && data[8 + g]) begin
+        fail($sformatf("%s STATUS.WAITING[%0d] high while the group shifts", what, g));
+      end
+      if (flag_before[g] == UFLAG_SET && !data[4 + g]) fail($sformatf("%s STATUS.UNDERRUN[%0d] low after an underrun", what, g));
+      if (flag_before[g] == UFLAG_CLEAR && events_before[g] == underrun_events[g] && data[4 + g]) begin
+        fail($sformatf("%s STATUS.UNDERRUN[%0d] high without an underrun", what, g));
+      end
+    end
+  endtask
+
+  task automatic clear_underrun(logic [3:0] mask);
+    int          events_before[GROUPS];
+    ahb_result_t r;
+    for (int g = 0; g < GROUPS; g++) events_before[g] = underrun_events[g];
+    ahb(1'b1, {20'h0, ADDR_STATUS}, {24'h0, mask, 4'hF}, r);
+    if (r.error) fail("STATUS write answered ERROR");
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!mask[g]) continue;
+      underrun_flag[g] = (events_before[g] == underrun_events[g] && !in_wait[g]) ? UFLAG_CLEAR : UFLAG_OPEN;
+    end
+  endtask
+
+  // Every static register against the model
+  task automatic check_config_regs();
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_reg(addr_shift_len(g), regs.read(addr_shift_len(g)), "SHIFT_LEN");
+      expect_reg(addr_loads(g), regs.read(addr_loads(g)), "LOADS");
+      expect_reg(addr_capture(g), regs.read(addr_capture(g)), "CAPTURE");
+      for (int k = 0; k < 8; k++) expect_reg(addr_chain_len(g, k), regs.read(addr_chain_len(g, k)), "CHAIN_LEN");
+    end
+  endtask
+
+  function automatic group_cfg_t with_chains(group_cfg_t c, int l0, int l1, int l2, int l3, int l4, int l5,
+                                            int l6, int l7);
+    c.chain_len = '{l0, l1, l2, l3, l4, l5, l6, l7};
+    return c;
+  endfunction
+
+  task automatic set_latency(int low, int high);
+    lat_min = low;
+    lat_max = high;
+  endtask
+
+  // Ends a check of the totals at a quiet point
+  task automatic final_checks();
+    wait_idle(4'hF);
+    check_fail_counts();
+    check_fill_drops();
+    check_status("final");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Bring-up
+  // ------------------------------------------------------------------------
+  task automatic bring_up();
+    // Both resets fall after time zero, so that a random start sees an edge
+    #1.0;
+    rst_core_n = 1'b0;
+    hresetn    = 1'b0;
+    on_core_reset();
+    reset_assert_edge = 2;
+    wait_hclk(4);
+    checks_on = 1'b1;
+    wait_hclk(2);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    wait_core(3);
+    release_core_reset();
+    wait_ahb_ready();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: registers
+  // ------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [11:0] unmapped[$];
+    logic [31:0] patterns[3];
+    logic [31:0] data;
+    ahb_result_t r;
+    group_cfg_t  c;
+
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'hA5A5_5A5A;
+    patterns[2] = 32'h5A5A_A5A5;
+    unmapped = '{12'h010, 12'h03C, 12'h04C, 12'h070, 12'h07C, 12'h0CC, 12'h13C, 12'h140,
+                 12'h1FC, 12'h240, 12'h400, 12'hFFC};
+
+    // Reset values
+    note("reset values");
+    expect_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(DEPTH)}, "ID");
+    expect_reg(ADDR_CTRL, 32'h0, "CTRL");
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS");
+    expect_reg(ADDR_FILL_DROPS, 32'h0, "FILL_DROPS");
+    check_config_regs();
+    for (int j = 0; j < FAIL_PINS; j++) expect_reg(addr_fail_count(j), 32'h0, "FAIL_COUNT");
+
+    // Widths of the configuration registers
+    note("register widths");
+    foreach (patterns[i]) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        write_reg(addr_shift_len(g), patterns[i] ^ g);
+        write_reg(addr_loads(g), patterns[i] ^ (g << 4));
+        write_reg(addr_capture(g), patterns[i] ^ g);
+        for (int k = 0; k < 8; k++) write_reg(addr_chain_len(g, k), patterns[i] ^ (k << 8) ^ g);
+      end
+      check_config_regs();
+    end
+
+    // Read-only and unmapped addresses
+    note("ID, CTRL and unmapped addresses");
+    write_reg(ADDR_ID, 32'h0);
+    expect_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(DEPTH)}, "ID after a write");
+    write_reg(ADDR_CTRL, 32'hFFFF_FFF0);
+    expect_reg(ADDR_CTRL, 32'h0, "CTRL");
+    foreach (unmapped[i]) begin
+      write_reg(unmapped[i], 32'hFFFF_FFFF);
+      expect_reg(unmapped[i], 32'h0, "unmapped");
+    end
+    check_config_regs();
+
+    // Upper address bits are ignored
+    note("address aliasing");
+    ahb(1'b1, 32'hABCD_E000 | addr_loads(1), 32'h0000_1357, r);
+    if (r.error) fail("aliased write answered ERROR");
+    regs.write(addr_loads(1), 32'h1357);
+    ahb(1'b0, 32'h1234_5000 | addr_loads(1), '0, r);
+    if (r.error || r.data !== 32'h1357) fail($sformatf("aliased read gives %h", r.data));
+    check_config_regs();
+
+    // Transfer sizes other than a word
+    note("ERROR on hsize");
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb(1'b1, {20'h0, addr_shift_len(2)}, 32'h0000_0BAD, r, 3'(size));
+      if (!r.error) fail($sformatf("write with hsize %0d answered OKAY", size));
+      ahb(1'b0, {20'h0, addr_shift_len(2)}, '0, r, 3'(size));
+      if (!r.error) fail($sformatf("read with hsize %0d answered OKAY", size));
+    end
+    check_config_regs();
+
+    // IDLE and BUSY transfers
+    note("IDLE and BUSY transfers");
+    ahb(1'b1, {20'h0, addr_shift_len(3)}, 32'h0000_0BAD, r, 3'd2, HTRANS_IDLE);
+    if (r.error || r.waits != 0) fail("IDLE transfer not a zero-wait OKAY");
+    ahb(1'b1, {20'h0, addr_shift_len(3)}, 32'h0000_0BAD, r, 3'd2, HTRANS_BUSY);
+    if (r.error || r.waits != 0) fail("BUSY transfer not a zero-wait OKAY");
+    ahb(1'b1, {20'h0, ADDR_CTRL}, 32'h0000_000F, r, 3'd2, HTRANS_IDLE);
+    check_config_regs();
+
+    // Pipelined transfers and another slave's wait states
+    note("pipelined transfers");
+    pipelined_pair();
+    check_config_regs();
+
+    // Zero-length runs do nothing
+    note("starts with SHIFT_LEN 0 or LOADS 0");
+    c = cfg_uniform(0, 3, 2, 32);
+    configure(0, c);
+    c = cfg_uniform(64, 0, 2, 32);
+    configure(1, c);
+    start_groups(4'b0011);
+    wait_core(400);
+    check_status("zero-length start");
+    if (requests_taken != 0) fail("zero-length runs requested slices");
+
+    // A run of one slice per pin never underruns
+    note("single-slice run");
+    streams.mode = MASK_SOME;
+    inject_percent = 30;
+    c = cfg_uniform(32, 1, 15, 32);
+    configure(2, c);
+    start_groups(4'b0100);
+    check_status("single-slice run");
+    wait_idle(4'b0100);
+    check_status("after single-slice run");
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS");
+    check_fail_counts();
+    for (int j = 8; j < 12; j++) clear_fail_count(j);
+    check_fail_counts();
+
+    // W1C on a clear flag and the drop counter
+    note("STATUS and FILL_DROPS");
+    clear_underrun(4'hF);
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS");
+    inject_pins = 32'hFF00_0000;
+    unrequested_percent = 100;
+    wait_core(12);
+    unrequested_percent = 0;
+    wait_core(30);
+    check_fill_drops();
+    if (drop_events == 0) fail("no unrequested words were offered");
+    clear_fill_drops();
+    wait_core(30);
+    expect_reg(ADDR_FILL_DROPS, 32'h0, "FILL_DROPS after a write");
+
+    // A clear while words are dropped in every cycle
+    unrequested_percent = 100;
+    wait_core(100);
+    clear_fill_drops();
+    wait_core(100);
+    unrequested_percent = 0;
+    wait_core(30);
+    check_fill_drops();
+    inject_pins = '1;
+  endtask
+
+  // Write, then a read of the same register in the data phase of the
+  // write, then a transfer held behind another slave's wait states
+  task automatic pipelined_pair();
+    int n;
+
+    @(negedge hclk);
+    hsel = 1'b1; haddr = {20'h0, addr_chain_len(3, 7)}; hwrite = 1'b1; hsize = 3'd2; htrans = HTRANS_NONSEQ;
+    @(posedge hclk);
+    @(negedge hclk);
+    hwdata = 32'h0000_6A6A;
+    haddr = {20'h0, addr_chain_len(3, 7)}; hwrite = 1'b0;
+    n = 0;
+    do begin @(posedge hclk); n++; end while (hready !== 1'b1 && n < 200);
+    if (hresp !== 1'b0) fail("pipelined write answered ERROR");
+    regs.write(addr_chain_len(3, 7), 32'h6A6A);
+    @(negedge hclk);
+    hsel = 1'b0; htrans = HTRANS_IDLE;
+    n = 0;
+    do begin @(posedge hclk); n++; end while (hready !== 1'b1 && n < 200);
+    if (hresp !== 1'b0 || hrdata !== 32'h0000_6A6A) fail($sformatf("read in the data phase of a write gives %h", hrdata));
+
+    // Another slave holds hready low while our transfer waits in its address phase
+    @(negedge hclk);
+    hsel = 1'b0; haddr = 32'h8000_0000; hwrite = 1'b1; htrans = HTRANS_NONSEQ;
+    @(posedge hclk);
+    @(negedge hclk);
+    other_ready = 1'b0;
+    hsel = 1'b1; haddr = {20'h0, addr_chain_len(3, 6)}; hwrite = 1'b1; htrans = HTRANS_NONSEQ;
+    repeat (3) @(posedge hclk);
+    @(negedge hclk);
+    other_ready = 1'b1;
+    @(posedge hclk);
+    @(negedge hclk);
+    hsel = 1'b0; htrans = HTRANS_IDLE; hwdata = 32'h0000_0777;
+    n = 0;
+    do begin @(posedge hclk); n++; end while (hready !== 1'b1 && n < 200);
+    if (hresp !== 1'b0) fail("transfer behind another slave answered ERROR");
+    regs.write(addr_chain_len(3, 6), 32'h0777);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: chains of unequal and odd lengths
+  // ------------------------------------------------------------------------
+
+  task automatic test_chains();
+    group_cfg_t c[GROUPS];
+    group_cfg_t next;
+
+    set_latency(2, 30);
+    fill_order = ORDER_RANDOM;
+    req_ready_percent = 80;
+    inject_percent = 10;
+
+    c[0] = cfg_uniform(100, 4, 3, 0);
+    c[0] = with_chains(c[0], 33, 0, 100, 120, 33, 1, 64, 0);
+    c[1] = cfg_uniform(33, 7, 0, 33);
+    c[2] = cfg_uniform(65, 3, 15, 0);
+    c[2] = with_chains(c[2], 1, 31, 32, 65, 65, 40, 2, 33);
+    c[3] = cfg_uniform(32, 5, 1, 0);
+    c[3] = with_chains(c[3], 32, 17, 0, 5, 32, 0, 31, 16);
+    for (int g = 0; g < GROUPS; g++) configure(g, c[g]);
+    start_groups(4'hF);
+
+    // Writes during a run wait for the next run, and a second START is ignored
+    next = cfg_uniform(47, 3, 2, 0);
+    next = with_chains(next, 47, 46, 1, 0, 47, 13, 0, 50);
+    configure(0, next);
+    start_groups(4'b0001);
+    check_status("chains, first runs");
+    wait_idle(4'hF);
+    check_fail_counts();
+
+    // Second runs start at bit 0 of the next slot
+    c[1] = cfg_uniform(95, 2, 4, 0);
+    c[1] = with_chains(c[1], 95, 33, 64, 2, 94, 95, 1, 31);
+    c[2] = cfg_uniform(7, 9, 1, 7);
+    c[3] = cfg_uniform(40, 3, 0, 0);
+    c[3] = with_chains(c[3], 40, 39, 9, 41, 8, 40, 33, 0);
+    for (int g = 1; g < GROUPS; g++) configure(g, c[g]);
+    start_groups(4'hF);
+    wait_idle(4'hF);
+
+    // Third round with every group at once and no capture
+    c[0] = cfg_uniform(33, 2, 0, 33);
+    c[1] = cfg_uniform(1, 5, 1, 1);
+    c[2] = cfg_uniform(129, 1, 0, 0);
+    c[2] = with_chains(c[2], 129, 128, 97, 3, 129, 64, 65, 0);
+    c[3] = cfg_uniform(2, 3, 15, 2);
+    for (int g = 0; g < GROUPS; g++) configure(g, c[g]);
+    start_groups(4'hF);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: fail counting and saturation
+  // ------------------------------------------------------------------------
+  task automatic test_fails();
+    group_cfg_t c;
+
+    set_latency(2, 12);
+    fill_order = ORDER_RANDOM;
+    streams.mode = MASK_SOME;
+    inject_percent = 25;
+
+    // Mismatches with masks on every group
+    c = cfg_uniform(200, 2, 1, 200);
+    configure(0, c);
+    c = cfg_uniform(97, 3, 0, 97);
+    configure(2, c);
+    c = cfg_uniform(64, 2, 2, 50);
+    configure(3, c);
+    start_groups(4'b1101);
+    wait_idle(4'b1101);
+    check_fail_counts();
+    for (int j = 0; j < FAIL_PINS; j++) clear_fail_count(j);
+    check_fail_counts();
+
+    // Masked bits count nothing
+    streams.mode = MASK_ALL;
+    inject_percent = 100;
+    c = cfg_uniform(64, 1, 0, 64);
+    configure(3, c);
+    start_groups(4'b1000);
+    wait_idle(4'b1000);
+    check_fail_counts();
+
+    // Saturation, with a clear in the middle of the count on one pin, while
+    // unrequested words saturate the drop counter
+    note("saturation");
+    streams.mode = MASK_NONE;
+    inject_percent = 100;
+    c = cfg_uniform(32784, 2, 0, 0);
+    c = with_chains(c, 0, 0, 0, 0, 32784, 32784, 32784, 32784);
+    configure(1, c);
+    inject_pins = 32'h00FF_0000;
+    unrequested_percent = 90;
+    start_groups(4'b0010);
+    wait_core(16384);
+    clear_fill_drops();
+    wait_core(49152);
+    clear_fail_count(4);
+    wait_idle(4'b0010);
+    unrequested_percent = 0;
+    wait_core(40);
+    check_fail_counts();
+    check_fill_drops();
+    if (fail_events[5] - fail_base_low[5] <= COUNT_MAX) fail("saturation run too short for FAIL_COUNT");
+    if (drop_events - drop_base_low <= COUNT_MAX) fail("too few dropped words to saturate FILL_DROPS");
+    clear_fill_drops();
+    inject_pins = '1;
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: underrun (review case 1)
+  // ------------------------------------------------------------------------
+  task automatic test_underrun();
+    group_cfg_t c;
+
+    set_latency(2, 8);
+    inject_percent = 10;
+    c = cfg_uniform(1024, 2, 3, 1024);
+    configure(0, c);
+    c = cfg_uniform(2048, 2, 2, 2048);
+    configure(1, c);
+    c = cfg_uniform(1024, 2, 1, 1024);
+    configure(2, c);
+    c = cfg_uniform(512, 2, 0, 512);
+    configure(3, c);
+
+    // A scan-in pin of group 1 and a scan-out pin of group 2 stop after a few slices
+    pin_allow[8]  = 4;
+    pin_allow[20] = 3;
+    strict_no_underrun[0] = 1'b1;
+    strict_no_underrun[3] = 1'b1;
+    start_groups(4'hF);
+
+    while (!(in_wait[1] && shifting(1))) @(posedge clk_core);
+    note("group 1 waits for pin 8");
+    wait_core(1500);
+    check_status("group 1 stalled");
+    while (!(in_wait[2] && shifting(2))) @(posedge clk_core);
+    note("group 2 waits for pin 20");
+    wait_core(1500);
+    check_status("groups 1 and 2 stalled");
+    pin_allow[8] = -1;
+    wait_core(2500);
+    check_status("group 2 stalled");
+    pin_allow[20] = -1;
+    wait_idle(4'hF);
+    check_status("after the stalls");
+    if (underrun_events[1] == 0 || underrun_events[2] == 0) fail("the stalls caused no underrun");
+    clear_underrun(4'hF);
+    check_status("after clearing UNDERRUN");
+    strict_no_underrun[0] = 1'b0;
+    strict_no_underrun[3] = 1'b0;
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: out-of-order, repeated and unrequested fill words (DR-8)
+  // ------------------------------------------------------------------------
+  task automatic test_fill_order();
+    group_cfg_t c;
+
+    set_latency(1, 40);
+    fill_order = ORDER_RANDOM;
+    req_ready_percent = 70;
+    inject_percent = 5;
+    ooo_percent = 4;
+    dup_percent = 4;
+    unrequested_percent = 4;
+    forced_ooo_pin = 5;
+    forced_ooo_slot = 40;
+
+    c = cfg_uniform(700, 2, 2, 700);
+    configure(0, c);
+    c = cfg_uniform(300, 3, 1, 0);
+    c = with_chains(c, 300, 33, 0, 299, 300, 0, 64, 1);
+    configure(1, c);
+    c = cfg_uniform(257, 2, 0, 257);
+    configure(2, c);
+    start_groups(4'b0111);
+    wait_idle(4'b0111);
+    if (forced_ooo_pin >= 0) fail("slot 41 of pin 5 was never offered ahead of slot 40");
+    check_fill_drops();
+    clear_fill_drops();
+
+    c = cfg_uniform(400, 1, 0, 400);
+    configure(3, c);
+    start_groups(4'b1111);
+    wait_idle(4'hF);
+    ooo_percent = 0;
+    dup_percent = 0;
+    unrequested_percent = 0;
+    if (drop_events < 20) fail("too few words were dropped to judge");
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: core reset with fills outstanding (DR-9, review case 4)
+  // ------------------------------------------------------------------------
+  task automatic test_reset_fills();
+    group_cfg_t c;
+    int         stale_count;
+
+    set_latency(2, 10);
+    inject_percent = 5;
+
+    // Pin 0 moves its slot pointer to 126
+    c = cfg_uniform(4032, 1, 0, 0);
+    c = with_chains(c, 4032, 0, 0, 0, 0, 0, 0, 0);
+    configure(0, c);
+    start_groups(4'b0001);
+    wait_idle(4'b0001);
+    if (requested[0] != 126) fail($sformatf("pin 0 requested %0d slices, expected 126", requested[0]));
+
+    // Slots 126, 127, 0 and 1 are requested and held, with group 2 streaming
+    c = cfg_uniform(128, 1, 1, 0);
+    c = with_chains(c, 128, 0, 0, 0, 128, 0, 0, 0);
+    configure(0, c);
+    c = cfg_uniform(256, 4, 1, 256);
+    configure(2, c);
+    pin_stall[0] = 1'b1;
+    keep_stale = 1'b1;
+    start_groups(4'b0101);
+    while (pending[0].size() != 4 || !shifting(2)) @(posedge clk_core);
+    wait_core(200);
+    if (!shifting(2)) fail("group 2 not streaming at the reset");
+    assert_core_reset();
+    wait_core(rand_range(2, 9));
+    release_core_reset();
+    keep_stale = 1'b0;
+    pin_stall[0] = 1'b0;
+    stale_count = 0;
+    foreach (stale[i]) if (addr_pin(stale[i].addr) == 0) stale_count++;
+    if (stale_count != 4) fail($sformatf("%0d requests of pin 0 held at the reset, expected 4", stale_count));
+    wait_ahb_ready();
+    check_config_regs();
+    expect_reg(ADDR_FILL_DROPS, 32'h0, "FILL_DROPS after the core reset");
+
+    // Stale words after the reset, with no request open, are all dropped
+    note("stale words of slots 126, 127, 0 and 1");
+    foreach (stale[i]) begin
+      stale[i].due = core_edge;
+      injected.push_back(stale[i]);
+    end
+    stale.delete();
+    while (injected.size() != 0) @(posedge clk_core);
+    wait_core(30);
+    check_fill_drops();
+    if (drop_events - drop_base_low < 4) fail("stale words were not offered");
+
+    // A new pattern streams from slot 0; stale words of 126 and 127 arriving
+    // now match no request
+    c = cfg_uniform(128, 3, 1, 0);
+    c = with_chains(c, 128, 0, 0, 0, 128, 0, 0, 0);
+    configure(0, c);
+    c = cfg_uniform(256, 2, 1, 256);
+    configure(2, c);
+    start_groups(4'b0101);
+    while (requested[0] < 2) @(posedge clk_core);
+    begin
+      fill_word_t w;
+      w.due   = core_edge;
+      w.order = 0;
+      w.addr  = slot_addr(0, 126);
+      w.data  = 64'hDEAD_BEEF_0000_0126;
+      injected.push_back(w);
+      w.addr  = slot_addr(0, 127);
+      w.data  = 64'hDEAD_BEEF_0000_0127;
+      injected.push_back(w);
+    end
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: core reset in each phase of an AHB handshake (DR-7, review case 5)
+  // ------------------------------------------------------------------------
+  task automatic start_traffic(int scale);
+    configure(0, cfg_uniform(256 * scale, 4, 2, 256 * scale));
+    configure(3, with_chains(cfg_uniform(96 * scale, 3, 1, 0), 96 * scale, 33, 0, 100, 96 * scale, 1, 64, 0));
+    start_groups(4'b1001);
+  endtask
+
+  // Reset with exactly the given number of rising core edges inside it
+  task automatic pulse_core_reset(int edges);
+    assert_core_reset();
+    repeat (edges - 1) @(posedge clk_core);
+    release_core_reset();
+  endtask
+
+  task automatic check_after_core_reset();
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS after the core reset");
+    expect_reg(ADDR_FILL_DROPS, 32'h0, "FILL_DROPS after the core reset");
+    check_fail_counts(16'hF00F);
+    for (int g = 0; g < GROUPS; g++) if (runs[g] != null) fail("group armed across a core reset");
+  endtask
+
+  task automatic test_core_reset();
+    ahb_result_t r;
+    ahb_result_t first;
+    real         offset;
+    int          length;
+    bit          is_write;
+    logic [31:0] value;
+
+    set_latency(2, 16);
+    fill_order = ORDER_RANDOM;
+    inject_percent = 5;
+
+    for (int i = 0; i < 16; i++) begin
+      is_write = (i % 2 == 0);
+      offset   = 1.7 + 9.6 * real'(i);
+      length   = (i % 4 == 3) ? 12 : 2;
+      value    = 32'h0000_A500 + i;
+
+      // Reset landing at an offset from the address phase of an access
+      start_traffic(1);
+      write_reg(addr_shift_len(2), 32'h0000_0ACE);
+      wait_core(rand_range(150, 400));
+      note($sformatf("core reset of %0d cycles %0.1f ns after the address phase of a %s", length, offset,
+                     is_write ? "write" : "read"));
+      @(posedge hclk);
+      fork
+        ahb_at_edge(is_write, {20'h0, addr_shift_len(2)}, value, 3'd2, HTRANS_NONSEQ, r);
+        begin
+          @(posedge hclk);
+          #(offset);
+          pulse_core_reset(length);
+        end
+      join
+      if (!is_write && !r.error && r.data !== 32'h0000_0ACE) begin
+        fail($sformatf("read in flight at the core reset answered OKAY with %h", r.data));
+      end
+      wait_ahb_ready();
+      expect_reg(addr_shift_len(2), 32'h0, "SHIFT_LEN written across the reset");
+      wait_hclk(30);
+      expect_reg(addr_shift_len(2), 32'h0, "SHIFT_LEN written across the reset, later");
+      check_after_core_reset();
+
+      // Reset alone in traffic, an access in the first cycle after it, and
+      // ERROR while the core is held in reset
+      start_traffic(1);
+      wait_core(rand_range(150, 400));
+      to_core_middle();
+      length = rand_range(2, 20);
+      note($sformatf("core reset of %0d cycles, access in the first cycle after it", length));
+      assert_core_reset();
+      if (length > 8) begin
+        ahb(1'b0, {20'h0, ADDR_ID}, '0, r);
+        if (!r.error) fail("read in core reset answered OKAY");
+      end
+      while (core_edge <= reset_assert_edge + length - 1) @(posedge clk_core);
+      release_core_reset();
+      ahb_at_edge(1'b1, {20'h0, addr_chain_len(2, 3)}, 32'h0000_0033, 3'd2, HTRANS_NONSEQ, first);
+      if (!first.error) regs.write(addr_chain_len(2, 3), 32'h33);
+      wait_ahb_ready();
+      expect_reg(addr_chain_len(2, 3), first.error ? 32'h0 : 32'h33, "first access after the reset");
+      check_after_core_reset();
+      if (i % 4 == 0) check_config_regs();
+    end
+
+    start_traffic(2);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: fabric reset in mid-traffic (DR-6)
+  // ------------------------------------------------------------------------
+  task automatic test_fabric_reset();
+    group_cfg_t  c;
+    ahb_result_t r;
+    logic [31:0] value;
+    int          n;
+
+    set_latency(2, 16);
+    inject_percent = 5;
+    c = cfg_uniform(3000, 2, 2, 3000);
+    configure(0, c);
+    c = cfg_uniform(2500, 2, 1, 2500);
+    configure(1, c);
+    c = cfg_uniform(1500, 2, 1, 1500);
+    configure(2, c);
+    c = cfg_uniform(1200, 2, 3, 1200);
+    configure(3, c);
+    start_groups(4'hF);
+    wait_core(500);
+
+    for (int i = 0; i < 10; i++) begin
+      value = 32'h0000_0F00 + i;
+      note($sformatf("fabric reset %0d hclk cycles after the address phase of a write", i % 5));
+
+      // Write in flight, then hresetn for two or three cycles
+      @(negedge hclk);
+      hsel = 1'b1; haddr = {20'h0, addr_chain_len(i % 4, 7)}; hwrite = 1'b1; hsize = 3'd2; htrans = HTRANS_NONSEQ;
+      n = 0;
+      do begin @(posedge hclk); n++; end while (hready !== 1'b1 && n < 200);
+      @(negedge hclk);
+      hsel = 1'b0; htrans = HTRANS_IDLE; hwdata = value;
+      repeat (i % 5) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (2 + i % 2) @(posedge hclk);
+
+      // The first address phase after the reset is sampled
+      @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_from_negedge(1'b1, {20'h0, addr_chain_len(i % 4, 6)}, value ^ 32'h55, 3'd2, HTRANS_NONSEQ, r);
+      if (r.error) fail("first access after the fabric reset answered ERROR");
+      else regs.write(addr_chain_len(i % 4, 6), value ^ 32'h55);
+      ahb(1'b0, {20'h0, addr_chain_len(i % 4, 6)}, '0, r);
+      if (r.error || r.data !== (value ^ 32'h55)) fail($sformatf("first write after the fabric reset reads back %h", r.data));
+
+      // A write that reached the core side completes there
+      ahb(1'b0, {20'h0, addr_chain_len(i % 4, 7)}, '0, r);
+      if (r.data === value) begin
+        regs.write(addr_chain_len(i % 4, 7), value);
+      end else if (i % 5 >= 2) begin
+        fail($sformatf("write in flight at the fabric reset lost (reads %h)", r.data));
+      end else if (r.data !== regs.read(addr_chain_len(i % 4, 7))) begin
+        fail($sformatf("write in flight at the fabric reset left %h", r.data));
+      end
+      wait_core(rand_range(100, 300));
+      check_status("after a fabric reset");
+    end
+    check_config_regs();
+    final_checks();
+    check_config_regs();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: bank coincidences (DR-1, and DR-10 at SLICE_DEPTH 3)
+  // ------------------------------------------------------------------------
+  task automatic wait_prefetch(logic [3:0] mask);
+    bit done;
+    do begin
+      wait_core(16);
+      done = 1'b1;
+      for (int p = 0; p < PINS; p++) begin
+        if (!mask[p / 8] || runs[p / 8] == null) continue;
+        if (allowance[p] > 0 && requested[p] < SLOTS) done = 1'b0;
+      end
+      for (int p = 0; p < PINS; p++) if (pending[p].size() > 2) done = 1'b0;
+      for (int g = 0; g < GROUPS; g++) if (mask[g] && !shifting(g)) done = 1'b0;
+    end while (!done);
+  endtask
+
+  task automatic test_coincidence();
+    set_latency(1, 24);
+    fill_order = ORDER_BANK;
+    batch = 12;
+    inject_percent = 3;
+
+    // Every pin starts at slot 0 together, so equal slot numbers meet
+    configure(0, cfg_uniform(6144, 1, 0, 6144));
+    configure(1, cfg_uniform(6144, 1, 0, 6144));
+    configure(2, cfg_uniform(3072, 1, 0, 3072));
+    configure(3, cfg_uniform(3072, 1, 0, 3072));
+    start_groups(4'hF);
+    wait_prefetch(4'hF);
+    note("prefetch complete, underruns are errors from here");
+    clear_underrun(4'hF);
+    for (int g = 0; g < GROUPS; g++) strict_no_underrun[g] = 1'b1;
+    wait_idle(4'hF);
+    for (int g = 0; g < GROUPS; g++) strict_no_underrun[g] = 1'b0;
+    check_status("after the coincidence runs");
+
+    // Short runs that start together, with fills in bank order in bursts
+    batch = 24;
+    for (int round = 0; round < 3; round++) begin
+      configure(0, cfg_uniform(96 + 32 * round, 2, 1, 96 + 32 * round));
+      configure(1, cfg_uniform(96 + 32 * round, 2, 1, 96 + 32 * round));
+      configure(2, cfg_uniform(64 + 32 * round, 2, 1, 64 + 32 * round));
+      configure(3, cfg_uniform(64 + 32 * round, 2, 1, 64 + 32 * round));
+      start_groups(4'hF);
+      wait_idle(4'hF);
+    end
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: sustained workload and the two throughput figures
+  // ------------------------------------------------------------------------
+  task automatic test_workload();
+    longint  remaining;
+    longint  drain_start;
+    real     drain;
+    real     fill;
+    realtime window_begin_ns;
+    realtime window_end_ns;
+
+    set_latency(8, 8);
+    fill_order = ORDER_OLDEST;
+    inject_percent = 2;
+    streams.mode = MASK_SOME;
+
+    configure(0, cfg_uniform(12288, 1, 0, 12288));
+    configure(1, cfg_uniform(12288, 1, 0, 12288));
+    configure(2, cfg_uniform(6144, 1, 0, 6144));
+    configure(3, cfg_uniform(6144, 1, 0, 6144));
+    start_groups(4'hF);
+    wait_prefetch(4'hF);
+
+    // The window opens on a quarter-rate rising edge
+    while (cycle_position(2) != 0) @(posedge clk_core);
+    for (int g = 0; g < GROUPS; g++) begin
+      remaining = longint'(runs[g].cfg.shift_len - runs[g].position) * group_period(g);
+      if (remaining < WINDOW + 64) fail($sformatf("group %0d has %0d core cycles left, too few for the window", g, remaining));
+    end
+    clear_underrun(4'hF);
+    while (cycle_position(2) != 0) @(posedge clk_core);
+    window_start    = core_edge;
+    window_loads    = 0;
+    window_waits    = 0;
+    window_begin_ns = $realtime;
+    note($sformatf("drain window opens at core edge %0d", window_start));
+
+    // Controller stall, then a burst of at least 1,024 words
+    wait_core(1024);
+    stall_until = core_edge + 2900;
+    wait_core(4);
+    burst_state = 1;
+    while (burst_state != 3) @(posedge clk_core);
+    if (burst_words < 1024) fail($sformatf("fill burst of %0d words, at least 1024 needed", burst_words));
+
+    while (core_edge < window_start + WINDOW + 4) @(posedge clk_core);
+    window_end_ns = $realtime;
+    drain = real'(window_loads) * 1000.0 / real'(WINDOW);
+    fill  = real'(burst_words) * 1000.0 / real'(burst_cycles);
+    if (window_loads * 1000 % WINDOW == 0) $display("FIGURE drain_words_per_kcycle %0d", window_loads * 1000 / WINDOW);
+    else $display("FIGURE drain_words_per_kcycle %0.2f", drain);
+    if (burst_words == burst_cycles) $display("FIGURE fill_words_per_kcycle 1000");
+    else $display("FIGURE fill_words_per_kcycle %0.2f", fill);
+    $display("FIGURE drain_window_start_ns %0.0f", window_begin_ns);
+    $display("FIGURE drain_window_end_ns %0.0f", window_end_ns);
+    note($sformatf("%0d loads and %0d wait cycles in the window, burst of %0d words in %0d cycles",
+                   window_loads, window_waits, burst_words, burst_cycles));
+    if (window_loads * 1000 < 375 * WINDOW) fail("drain figure below 375 words per 1000 cycles");
+    if (burst_words < burst_cycles) fail("fill figure below 1000 words per 1000 cycles");
+    window_start = -1;
+    check_status("after the window");
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: random configurations
+  // ------------------------------------------------------------------------
+  function automatic group_cfg_t random_cfg(int g);
+    group_cfg_t c;
+    c.shift_len = chance(20) ? rand_range(1, 40) : rand_range(30, 400);
+    c.loads     = rand_range(1, 4);
+    c.capture   = chance(30) ? 0 : rand_range(1, 15);
+    for (int k = 0; k < 8; k++) begin
+      case (rand32() % 6)
+        0: c.chain_len[k] = 0;
+        1: c.chain_len[k] = c.shift_len;
+        2: c.chain_len[k] = c.shift_len + rand_range(1, 50);
+        3: c.chain_len[k] = 32 * rand_range(1, 4);
+        default: c.chain_len[k] = rand_range(1, c.shift_len);
+      endcase
+    end
+    return c;
+  endfunction
+
+  task automatic test_random();
+    logic [3:0] mask;
+    longint     stop_edge;
+
+    set_latency(rand_range(1, 6), rand_range(6, 60));
+    fill_order = int'(rand32() % 3);
+    batch = (fill_order == ORDER_BANK) ? rand_range(0, 16) : 0;
+    req_ready_percent = rand_range(40, 100);
+    gap_percent = rand_range(0, 30);
+    inject_percent = rand_range(0, 20);
+    ooo_percent = rand_range(0, 3);
+    dup_percent = rand_range(0, 3);
+    unrequested_percent = rand_range(0, 3);
+    streams.mode = mask_mode_e'(rand32() % 2);
+    note($sformatf("latency %0d to %0d, order %0d, req_ready %0d%%, gaps %0d%%, mismatches %0d%%",
+                   lat_min, lat_max, fill_order, req_ready_percent, gap_percent, inject_percent));
+
+    stop_edge = core_edge + 40000;
+    while (core_edge < stop_edge) begin
+      mask = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (runs[g] == null && core_edge > end_edge[g] + 30 && chance(60)) begin
+          configure(g, random_cfg(g));
+          mask[g] = 1'b1;
+        end
+      end
+      if (chance(20)) mask = mask | 4'(rand32());
+      if (mask != 0) start_groups(mask);
+      case (rand32() % 8)
+        0: check_status("random");
+        1: stall_until = core_edge + rand_range(100, 1500);
+        2: begin
+          int p;
+          p = int'(rand32() % PINS);
+          pin_stall[p] = 1'b1;
+          wait_core(rand_range(50, 800));
+          pin_stall[p] = 1'b0;
+        end
+        3: clear_underrun(4'(rand32()));
+        4: check_config_regs();
+        default: wait_core(rand_range(20, 400));
+      endcase
+    end
+    stall_until = 0;
+    for (int p = 0; p < PINS; p++) pin_stall[p] = 1'b0;
+    ooo_percent = 0;
+    dup_percent = 0;
+    unrequested_percent = 0;
+    final_checks();
+    check_config_regs();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Main sequence and watchdog
+  // ------------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.51;
+    verbose = $test$plusargs("verbose");
+    rng = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    if (rng == 0) rng = 1;
+    streams = new(seed);
+    case (test_name)
+      "fails":  watchdog_ns = 3.0e6;
+      default:  watchdog_ns = 1.5e6;
+    endcase
+    options_read = 1'b1;
+    $display("test %s, seed %0d, core period %0.3f ns, SLICE_DEPTH %0d", test_name, seed, period_ns, DEPTH);
+
+    bring_up();
+    case (test_name)
+      "registers":    test_registers();
+      "chains":       test_chains();
+      "fails":        test_fails();
+      "underrun":     test_underrun();
+      "fill_order":   test_fill_order();
+      "reset_fills":  test_reset_fills();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "coincidence":  test_coincidence();
+      "workload":     test_workload();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", core_edge);
+    $display("%0d fill words, %0d requests, %0d dropped words, %0d core resets", fills_taken, requests_taken,
+             drop_events, core_resets);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    wait (options_read);
+    #(watchdog_ns);
+    fail("watchdog expired");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

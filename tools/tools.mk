@@ -42,6 +42,16 @@ run-synth:
 # Layout flow
 # --------------------------------------------------------------------------
 
+# The layout tool's own clock tree options. The tree builder spends skew on
+# timing unless it is bounded, and by itself it aims leaves at about 84 ps
+# of slew, which put the core sinks 0.3 to 0.8 ns later at slow than an aim
+# of 0.16 to 0.20 ns (still under the 150 ps that sign-off allows at the
+# typical corner). The flow's own call keeps the trees that flow/cts.tcl
+# built, without wider rules.
+export CTS_TOOL_ARGS = -max_skew 0.2 -max_slew 0.18
+export CTS_EVEN_TCL  = $(PROJECT)/tools/even_tree.tcl
+export CTS_ARGS      = -keep_tree -apply_ndr none
+
 # The flow starts from the synthesized netlist: -o keeps make from running
 # its own synthesis on the copied files.
 PLACE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -61,6 +71,70 @@ run-place:
 	cp $(PLACE_RESULTS)/3_place.def $(PLACE_DEF)
 	cp $(PLACE_RESULTS)/3_place.v $(PLACE_NETLIST)
 	cat $(PLACE_REPORTS)/placed_timing.txt
+
+# Each later stage starts in a folder of its own from a copy of the last
+# stage's database, so that a changed stage runs again from there. The
+# copied files are named with -o, so the flow does not remake them.
+STAGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+  OPENROAD_EXE=$(LAYPNR)
+
+.PHONY: run-cts
+run-cts:
+	rm -rf $(CTS_DIR)
+	mkdir -p $(CTS_RESULTS)
+	cp $(PLACE_RESULTS)/3_place.odb $(PLACE_RESULTS)/3_place.sdc $(CTS_RESULTS)/
+	$(STAGE_FLOW) WORK_HOME=$(CTS_DIR) \
+	  -o $(CTS_RESULTS)/3_place.odb -o $(CTS_RESULTS)/3_place.sdc cts
+	grep -E '^(tns|wns|worst slack)' $(CTS_DIR)/logs/ihp-sg13g2/$(TOP)/base/4_1_cts.log || true
+
+.PHONY: run-route
+run-route:
+	rm -rf $(ROUTE_DIR)
+	mkdir -p $(ROUTE_RESULTS)
+	cp $(CTS_RESULTS)/4_cts.odb $(CTS_RESULTS)/4_cts.sdc $(ROUTE_RESULTS)/
+	$(STAGE_FLOW) WORK_HOME=$(ROUTE_DIR) \
+	  -o $(ROUTE_RESULTS)/4_cts.odb -o $(ROUTE_RESULTS)/4_cts.sdc grt
+	$(STAGE_FLOW) WORK_HOME=$(ROUTE_DIR) \
+	  -o $(ROUTE_RESULTS)/4_cts.odb -o $(ROUTE_RESULTS)/4_cts.sdc \
+	  -o $(ROUTE_RESULTS)/5_1_grt.odb -o $(ROUTE_RESULTS)/5_1_grt.sdc route
+	grep -E 'Total wire length|violation' $(ROUTE_DIR)/logs/ihp-sg13g2/$(TOP)/base/5_2_route.log | tail -n 3 || true
+
+.PHONY: run-eco
+run-eco:
+	rm -rf $(ECO_DIR)
+	mkdir -p $(dir $(ECO_DB))
+	cp $(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(dir $(ECO_DB))
+	$(STAGE_FLOW) WORK_HOME=$(ECO_DIR) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+.PHONY: run-final
+run-final:
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_RESULTS)
+	cp $(ECO_DB) $(dir $(ECO_DB))/5_route.sdc $(FINAL_RESULTS)/
+	$(STAGE_FLOW) WORK_HOME=$(FINAL_DIR) \
+	  -o $(FINAL_RESULTS)/5_route.odb -o $(FINAL_RESULTS)/5_route.sdc finish
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FINAL_RESULTS)/6_final.v $(FINAL_NETLIST)
+	$(PYTHON_EXE) flow/gds_pins.py $(FINAL_RESULTS)/6_final.gds $(FINAL_GDS) $(FINAL_DEF)
+
+# One session for each corner, with that corner's libraries alone, because
+# with both loaded the fast model would take the slow clock-to-output.
+.PHONY: run-views
+run-views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/spef
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS_DIR)/
+	for mode in func shift; do \
+	  cp constraints/$$mode.sdc $(VIEWS_DIR)/sdc/$(TOP)_$$mode.sdc; \
+	  grep -v '^ *set_driving_cell' constraints/$$mode.sdc >$(VIEWS_DIR)/sdc/model_$$mode.sdc; \
+	done
+	for corner in slow fast; do \
+	  $(STAGE_FLOW) WORK_HOME=$(FINAL_DIR) CORNERS=$$corner \
+	    run RUN_SCRIPT=$(PROJECT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner || exit 1; \
+	done
+	ls -l $(VIEWS_DIR)
 
 # The floorplan and scan targets are checked on the placed database, with
 # the flow's settings in the environment.

@@ -82,6 +82,28 @@ PLACE_REPORTS := $(PLACE_DIR)/reports/ihp-sg13g2/$(TOP)/base
 PLACE_DEF     := $(PLACE_DIR)/$(TOP).def
 PLACE_NETLIST := $(PLACE_DIR)/$(TOP).v
 
+CTS_DIR     := $(BUILD)/flow/cts
+CTS_RESULTS := $(CTS_DIR)/results/ihp-sg13g2/$(TOP)/base
+CTS_REPORTS := $(CTS_DIR)/reports/ihp-sg13g2/$(TOP)/base
+CTS_DB      := $(CTS_RESULTS)/4_cts.odb
+
+ROUTE_DIR     := $(BUILD)/flow/route
+ROUTE_RESULTS := $(ROUTE_DIR)/results/ihp-sg13g2/$(TOP)/base
+ROUTE_REPORTS := $(ROUTE_DIR)/reports/ihp-sg13g2/$(TOP)/base
+ROUTE_DB      := $(ROUTE_RESULTS)/5_route.odb
+
+ECO_DIR := $(BUILD)/flow/eco
+ECO_DB  := $(ECO_DIR)/results/ihp-sg13g2/$(TOP)/base/5_route.odb
+
+FINAL_DIR     := $(BUILD)/flow/final
+FINAL_RESULTS := $(FINAL_DIR)/results/ihp-sg13g2/$(TOP)/base
+FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+
+VIEWS_DIR := $(BUILD)/flow/views
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+
 EQ_DIR      := $(BUILD)/flow/equivalence
 EQ_CLOCKS   := clk_core hclk
 EQ_BUDGET_S := 1800
@@ -132,6 +154,66 @@ place: synth
 	flow/stage.sh $(STAMPS)/place.hash -o $(PLACE_DEF) -o $(PLACE_NETLIST) \
 	  $(SYNTH_NETLIST) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-place
+
+# --------------------------------------------------------------------------
+# Clock trees, routing and the final layout
+# --------------------------------------------------------------------------
+
+.PHONY: cts
+cts: place
+	flow/stage.sh $(STAMPS)/cts.hash -o $(CTS_DB) \
+	  $(PLACE_DEF) constraints flow tools/tools.mk tools/even_tree.tcl $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-cts
+
+# Detailed routing starts only from a global route without overflow and
+# with setup and hold nearly met, which flow/antenna.tcl checks.
+.PHONY: route
+route: cts
+	flow/stage.sh $(STAMPS)/route.hash -o $(ROUTE_DB) \
+	  $(CTS_DB) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-route
+
+.PHONY: eco
+eco: route
+	flow/stage.sh $(STAMPS)/eco.hash -o $(ECO_DB) \
+	  $(ROUTE_DB) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-eco
+
+.PHONY: gds
+gds: eco
+	flow/stage.sh $(STAMPS)/gds.hash -o $(FINAL_GDS) -o $(FINAL_DEF) \
+	  $(ECO_DB) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-final
+
+# GDS, LEF, a Liberty model for each corner, netlist, SPEF and SDC by mode
+.PHONY: views
+views: gds
+	flow/stage.sh $(STAMPS)/views.hash -o $(VIEWS_DIR)/$(TOP).lef \
+	  $(FINAL_DEF) $(FINAL_GDS) constraints flow/views.tcl tools/tools.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-views
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# From a clean checkout to GDS, then the whole sign-off and the project's
+# own checks. Every check runs, and the target fails if any of them failed.
+SIGNOFF_SCRIPTS := clock_skew crossing_skew insertion forwarded
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  TIMING_DESIGN=$(FINAL_DEF) TIMING_SPEF=$(VIEWS_DIR)/spef \
+	    openroad -no_init -no_splash -exit scripts/timing/$$script.tcl || status=1; \
+	done; \
+	python3 scripts/scan/run_flush.py $(FINAL_NETLIST) || status=1; \
+	tools/fourstate.sh || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Checks of the placed design

@@ -58,6 +58,11 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS       = $(FLOW_DIR)/tracks.tcl
+
+# The clock wrapper cells are kept from the first step on, because buffer
+# removal would take out the shift-mode taps.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/clock_cells.tcl
 
 # Scan flops replace the plain ones after the floorplan and before the
 # grid, because the flow's own scan replacement crashes on IHP once the
@@ -71,6 +76,9 @@ export SCAN_ENABLE  = test_se
 
 export PLACE_DENSITY = 0.60
 
+# The crossbar's selects stay out of the SRAM pin channels
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+
 # Chains are stitched by location once the cells have places. No chain
 # ends on the first stage of a synchronizer (first_q of sds_sync2).
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
@@ -83,3 +91,49 @@ export SCAN_NO_TAIL           = */first_q*
 
 # Checks of the placed design, and its DEF, netlist and timing
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+
+# The hook builds every tree itself. The flow's own call then only keeps
+# them, with the option that tools/tools.mk gives it in CTS_ARGS.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# Leaves of at most eight pins, as the library's fanout limit binds clock
+# nets too. Root nets get no wider rule, which a later timing repair on the
+# tree cannot handle (ODB-0445).
+export CTS_TREE_ARGS = -sink_clustering_size 8 -apply_ndr none
+
+# Delay cells at the root: before the divider registers, before the core
+# tree, and before the fabric tree's shift-mode tap. They set where the
+# divided and fabric sinks land against the core sinks.
+export CTS_EARLY_TAP_DELAY  =
+export CTS_CORE_DELAY       = sg13g2_buf_2 sg13g2_buf_16
+export CTS_FABRIC_TAP_DELAY = sg13g2_dlygate4sd3_1
+
+# Timing is repaired in the hook, after the constraints are read again with
+# the tree built, so that port budgets count from the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SHIFT_SDC              = $(PROJECT_DIR)/constraints/shift.sdc
+export FLOW_DIR
+
+# Hold into the SRAM inputs needs a margin at both corners
+export HOLD_SLACK_MARGIN = 0.1
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# Worst setup and hold slack in ns at global route below which detailed
+# routing does not start
+export ROUTE_GATE_SLACK = -0.1
+
+# Plain fill only, as the decap cells break Metal1 spacing (M1.b) once
+# routed beside.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

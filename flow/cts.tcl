@@ -1,0 +1,414 @@
+# ==========================================================================
+# cts.tcl : clock trees of namaka_sds
+# ==========================================================================
+
+# The flow sources this file inside a procedure, and the procedures below
+# share these two.
+global dbu instances
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set row   3.78
+
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+
+proc plain_name {object} {
+  string map {\\ ""} [$object getName]
+}
+
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [plain_name $inst] $inst
+}
+
+proc instances_matching {pattern} {
+  set found {}
+  dict for {name inst} $::instances {
+    if {[regexp $pattern $name]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc the_instance {name} {
+  if {![dict exists $::instances $name]} {
+    error "no instance $name"
+  }
+  dict get $::instances $name
+}
+
+proc move_to {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc port_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+       [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# The timer's pin for a pin of an odb instance
+proc timer_pin {inst terminal} {
+  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+    if {[get_property $pin lib_pin_name] eq $terminal} {
+      return $pin
+    }
+  }
+  error "no pin $terminal on [plain_name $inst]"
+}
+
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}
+}
+
+proc is_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]
+}
+
+# Driver of a port, followed back through buffers and inverter pairs
+proc port_source {port} {
+  set inst [[[[ord::get_db_block] findBTerm $port] getNet] getFirstOutput]
+  set inst [$inst getInst]
+  set buffers {}
+  while {[is_repeater $inst]} {
+    lappend buffers $inst
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  list $inst $buffers
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  move_to $inst $x $y
+  return $inst
+}
+
+# ==========================================================================
+# Clock gates beside their registers
+# ==========================================================================
+
+# The placer times no clock nets, and it left some gates a die's width from
+# the registers they clock (a group 3 shift gate in the northwest corner,
+# 2 mm from its 64 flops, put 1 ns into the quarter tree). Every gate moves
+# to the middle of its registers before the trees are built.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    move_to $inst [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]
+    lappend gates $inst
+  }
+}
+puts "Clock gates: [llength $gates] moved to the middle of their registers"
+
+# ==========================================================================
+# Divider at the clock port
+# ==========================================================================
+
+# The divider registers, their next-state gates, the shift-mode taps and the
+# clock muxes stand together beside clk_core, so that the early tap that
+# feeds them is a few microns of wire and each divided tree starts at the
+# root of the core tree.
+lassign [port_centre clk_core] clock_x clock_y
+set cluster_y [expr {$core_y0 + 2 * $row}]
+
+set dividers [instances_matching {^u_clkrst/div_(half|quarter)_q}]
+if {[llength $dividers] != 2} {
+  error "expected two divider registers, found [llength $dividers]"
+}
+set cluster $dividers
+foreach divider $dividers {
+  set driver [[[$divider findITerm D] getNet] getFirstOutput]
+  if {$driver ne "NULL" && ![is_register [$driver getInst]]} {
+    lappend cluster [$driver getInst]
+  }
+}
+foreach tree {half quarter fabric} {
+  lappend cluster [the_instance u_clkrst/u_${tree}_tap/u_cell] [the_instance u_clkrst/u_${tree}_mux/u_cell]
+}
+
+set offset [expr {-3.0 * [llength $cluster]}]
+foreach inst [lsort -unique $cluster] {
+  move_to $inst [expr {$clock_x + $offset}] $cluster_y
+  set offset [expr {$offset + 6.0}]
+}
+
+# Each divider output drives its clock mux and nothing else directly. The
+# next-state gates and the scan path get a buffer of their own, because a
+# long scan wire on the register output slows the divided clock edge.
+foreach divider $dividers {
+  set q_net [[$divider findITerm Q] getNet]
+  set others {}
+  foreach iterm [$q_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![string match *_mux/u_cell [plain_name [$iterm getInst]]]} {
+      lappend others [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$divider getLocation] x y
+  set isolation [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $others \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $row}]] \
+    -buffer_name divider_isolation -net_name divider_isolation_net]
+}
+
+# ==========================================================================
+# Forwarded clocks
+# ==========================================================================
+
+# Each group's clock gate and its nine output registers stand at the
+# group's ports and hang from two matched leaves of one parent buffer: the
+# gate with the four registers whose ports lie nearest gN_sclk, and the
+# other five. Ten clock pins on one leaf would break the fanout limit of 8.
+set forward_cells {}
+set port_cells {}
+for {set group 0} {$group < 4} {incr group} {
+  lassign [port_centre g${group}_sclk] port_x clock_port_y
+  lassign [port_source g${group}_sclk] gate gate_buffers
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    error "g${group}_sclk is not driven by a clock gate"
+  }
+
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^g${group}_(stim|stim_oe)\\\[\\d\\\]$|^g${group}_se$" [$bterm getName]]} {
+      lassign [port_centre [$bterm getName]] x y
+      lappend outputs [list [$bterm getName] [expr {abs($y - $clock_port_y)}] $y]
+    }
+  }
+  if {[llength $outputs] != 9} {
+    error "group $group has [llength $outputs] data outputs, not 9"
+  }
+
+  # Sources next to their ports, port buffers on the edge
+  set leaf_a [list [timer_pin $gate CLK]]
+  set leaf_b {}
+  foreach buffer $gate_buffers {
+    move_to $buffer [expr {$core_x1 - 6.0}] $clock_port_y
+    lappend port_cells $buffer
+  }
+  move_to $gate [expr {$core_x1 - 16.0}] $clock_port_y
+  lappend port_cells $gate
+  set rank 0
+  foreach output [lsort -real -index 1 $outputs] {
+    lassign $output port distance port_y
+    lassign [port_source $port] register buffers
+    if {![is_register $register]} {
+      error "$port is not driven by a register"
+    }
+    foreach buffer $buffers {
+      move_to $buffer [expr {$core_x1 - 6.0}] $port_y
+      lappend port_cells $buffer
+    }
+    move_to $register [expr {$core_x1 - 16.0}] $port_y
+    lappend port_cells $register
+
+    # The scan path leaves the register through a buffer of its own, so that
+    # its wire back into the group does not slow the port output.
+    set scan_loads {}
+    set first_buffer [lindex $buffers end]
+    foreach iterm [[[$register findITerm Q] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getInst] ne $first_buffer} {
+        lappend scan_loads [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $scan_loads] > 0} {
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $scan_loads \
+        -location [list [expr {$core_x1 - 30.0}] $port_y] \
+        -buffer_name g${group}_scan_isolation -net_name g${group}_scan_isolation_net
+    }
+    if {$rank < 4} {
+      lappend leaf_a [timer_pin $register CLK]
+    } else {
+      lappend leaf_b [timer_pin $register CLK]
+    }
+    incr rank
+  }
+
+  # The gate is kept from the first step on, which also bars new cells on
+  # its pins, so it is released while the leaves are put in.
+  $gate setDoNotTouch 0
+  set parent [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [concat $leaf_a $leaf_b] \
+    -location [list [expr {$core_x1 - 40.0}] $clock_port_y] \
+    -buffer_name g${group}_forward -net_name g${group}_forward_net]
+  set leaf_a [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $leaf_a \
+    -location [list [expr {$core_x1 - 28.0}] [expr {$clock_port_y + $row}]] \
+    -buffer_name g${group}_forward_leaf -net_name g${group}_forward_leaf_net]
+  set leaf_b [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $leaf_b \
+    -location [list [expr {$core_x1 - 28.0}] [expr {$clock_port_y - $row}]] \
+    -buffer_name g${group}_forward_leaf -net_name g${group}_forward_leaf_net]
+  $gate setDoNotTouch 1
+  lappend forward_cells $parent $leaf_a $leaf_b
+  lappend port_cells $parent $leaf_a $leaf_b
+}
+foreach cell $forward_cells {
+  set_dont_touch $cell
+}
+
+# ==========================================================================
+# Trees
+# ==========================================================================
+
+# The tool's own bounds on skew and slew come in CTS_TOOL_ARGS, and its own
+# pass that evens out gated against free branches in CTS_EVEN_TCL. The
+# holding registers behind their gates are the core side of the crossings.
+set tool_args {}
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+  set tool_args $::env(CTS_TOOL_ARGS)
+}
+clock_tree_synthesis {*}$::env(CTS_TREE_ARGS) {*}$tool_args
+if {[info exists ::env(CTS_EVEN_TCL)] && $::env(CTS_EVEN_TCL) ne ""} {
+  source $::env(CTS_EVEN_TCL)
+}
+
+# ==========================================================================
+# Early tap and root delays
+# ==========================================================================
+
+# A chain of cells from a net to the given pins, which leave their nets
+# for it. Returns the last net of the chain.
+proc delay_chain {name from pins masters x y} {
+  set block [ord::get_db_block]
+  set net $from
+  set cells {}
+  set index 0
+  foreach master $masters {
+    set cell [new_cell $master ${name}_$index $x $y]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$cell findITerm X] connect $net
+    lappend cells $cell
+    set x [expr {$x + 6.0}]
+    incr index
+  }
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+  foreach cell $cells {
+    $cell setDoNotTouch 1
+  }
+  return $net
+}
+
+# The tree builder balances the divider registers with the core sinks, which
+# puts the divided trees a whole core latency late. Their clock pins, and
+# the shift-mode taps that stand in for them, move to a tap of their own at
+# the root.
+set root_net [[$block findBTerm clk_core] getNet]
+
+set early_pins {}
+foreach divider $dividers {
+  lappend early_pins [$divider findITerm CLK]
+}
+foreach tree {half quarter} {
+  lappend early_pins [[the_instance u_clkrst/u_${tree}_tap/u_cell] findITerm A]
+}
+set fabric_pin [[the_instance u_clkrst/u_fabric_tap/u_cell] findITerm A]
+
+set early_y [expr {$core_y0 + $row}]
+set early_net [delay_chain clk_early $root_net $early_pins \
+  [concat sg13g2_buf_8 $::env(CTS_EARLY_TAP_DELAY)] [expr {$clock_x - 30.0}] $early_y]
+
+# Each divided tree leaves its mux one divider clock-to-output and one mux
+# behind the core root, while the core tree is only about as deep as the
+# divided ones. CTS_CORE_DELAY holds the core tree back by that much.
+set core_roots {}
+foreach iterm [$root_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clk_early_0"} {
+    lappend core_roots $iterm
+  }
+}
+delay_chain clk_core_delay $root_net $core_roots $::env(CTS_CORE_DELAY) \
+  [expr {$clock_x + 10.0}] $early_y
+
+# In shift mode the fabric tree hangs from its tap. Its delay cells land the
+# fabric sinks on the core sinks, as the small fabric tree is shallow.
+delay_chain clk_fabric_tap $early_net [list $fabric_pin] $::env(CTS_FABRIC_TAP_DELAY) \
+  [expr {$clock_x - 30.0}] [expr {$early_y + 2 * $row}]
+
+# Leaf buffers that the move left without loads
+set idle {}
+foreach inst [$block getInsts] {
+  if {[is_buffer $inst] && [string match clkbuf_* [$inst getName]]} {
+    set x_net [[$inst findITerm X] getNet]
+    if {$x_net eq "NULL" || [llength [$x_net getITerms]] == 1} {
+      lappend idle $inst
+    }
+  }
+}
+foreach inst $idle {
+  set x_net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  if {$x_net ne "NULL"} {
+    odb::dbNet_destroy $x_net
+  }
+}
+puts "Early tap: [llength $early_pins] clock pins, [llength $idle] idle leaf buffers removed"
+
+global_connect
+
+# ==========================================================================
+# Flow steps after the hook
+# ==========================================================================
+
+# The flow clones the tree's inverters next to their loads once this hook
+# returns. On these trees that merged leaves behind the clock gates, up to
+# 15 loads on one, and put the core tree 0.85 ns and the quarter-rate tree
+# 0.5 ns later at slow. The trees are complete here, so the step is made
+# to do nothing.
+proc ::repair_clock_inverters {args} {
+  puts "Clock inverters: the trees of flow/cts.tcl are kept as built"
+}
+
+# ==========================================================================
+# Port cells held in place
+# ==========================================================================
+
+# Repair moves cells towards their logic, which took the output registers
+# and forwarded-clock cells some 790 um back from their ports. They are
+# legalized here and then held, so that only their neighbours move. The
+# divider cluster and the root cells are held beside clk_core, and the
+# clock gates among their registers, likewise.
+detailed_placement
+set held [concat $port_cells $cluster $gates]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(early|core_delay|fabric_tap)_\d+$} [$inst getName]]} {
+    lappend held $inst
+  }
+}
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}

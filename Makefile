@@ -240,4 +240,5 @@ check-floorplan: place
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/flow $(CI_DIR)
+	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
+	  $(EQ_DIR) $(EARLY_DIR) $(STAMPS) $(CI_DIR)

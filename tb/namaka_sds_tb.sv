@@ -8,9 +8,9 @@ module namaka_sds_tb;
   import sds_model::*;
 
 `ifdef SDS_SLICE_DEPTH
-  localparam int DEPTH = `SDS_SLICE_DEPTH;
+  localparam int BUILD_DEPTH = `SDS_SLICE_DEPTH;
 `else
-  localparam int DEPTH = 2;
+  localparam int BUILD_DEPTH = 2;
 `endif
 
   localparam real HCLK_NS     = 20.0;
@@ -210,7 +210,8 @@ module namaka_sds_tb;
   // Model state
   // ------------------------------------------------------------------------
   stream_model streams = new(1);
-  reg_model    regs = new(DEPTH);
+  reg_model    regs = new(BUILD_DEPTH);
+  int          depth = BUILD_DEPTH;
 
   // ------------------------------------------------------------------------
   // Resets and divided-clock phase
@@ -689,7 +690,7 @@ module namaka_sds_tb;
     if (allowance[p] <= 0) begin
       fail($sformatf("pin %0d requested slot %0d beyond the slices of its run", p, addr_slot(req_addr)));
     end
-    if (requested[p] + 1 > slices_consumed(p) + SLOTS + DEPTH) begin
+    if (requested[p] + 1 > slices_consumed(p) + SLOTS + depth) begin
       fail($sformatf("pin %0d has %0d slots requested and %0d consumed", p, requested[p] + 1, slices_consumed(p)));
     end
     if (verbose) note($sformatf("request pin %0d slot %0d", p, addr_slot(req_addr)));
@@ -1191,7 +1192,7 @@ module namaka_sds_tb;
     while (n < max_cycles) begin
       bit busy;
       busy = 1'b0;
-      for (int g = 0; g < GROUPS; g++) if (mask[g] && runs[g] != null) busy = 1'b1;
+      for (int g = 0; g < GROUPS; g++) if (mask[g] && runs[g] != null && !broken[g]) busy = 1'b1;
       if (!busy) break;
       @(posedge clk_core);
       n++;
@@ -1356,7 +1357,26 @@ module namaka_sds_tb;
     hresetn = 1'b1;
     wait_core(3);
     release_core_reset();
-    wait_ahb_ready();
+    learn_depth();
+  endtask
+
+  // The slice depth is taken from ID. A design read without the bench's
+  // defines (as for mutants) keeps its default depth, so a difference from
+  // the build define is reported but not failed.
+  task automatic learn_depth();
+    ahb_result_t r;
+    for (int i = 0; i < 40; i++) begin
+      ahb(1'b0, {20'h0, ADDR_ID}, '0, r);
+      if (!r.error) break;
+    end
+    if (r.error) fail("fabric side still answers ERROR long after the core reset");
+    if (r.data[31:8] !== {ID_CODE, ID_VERSION} || !(r.data[7:0] inside {8'd2, 8'd3})) begin
+      fail($sformatf("ID reads %h", r.data));
+    end else begin
+      depth = int'(r.data[7:0]);
+      regs.depth = depth;
+      if (depth != BUILD_DEPTH) note($sformatf("ID gives SLICE_DEPTH %0d, the bench was built for %0d", depth, BUILD_DEPTH));
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1377,7 +1397,7 @@ module namaka_sds_tb;
 
     // Reset values
     note("reset values");
-    expect_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(DEPTH)}, "ID");
+    expect_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(depth)}, "ID");
     expect_reg(ADDR_CTRL, 32'h0, "CTRL");
     expect_reg(ADDR_STATUS, 32'h0, "STATUS");
     expect_reg(ADDR_FILL_DROPS, 32'h0, "FILL_DROPS");
@@ -1399,7 +1419,7 @@ module namaka_sds_tb;
     // Read-only and unmapped addresses
     note("ID, CTRL and unmapped addresses");
     write_reg(ADDR_ID, 32'h0);
-    expect_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(DEPTH)}, "ID after a write");
+    expect_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(depth)}, "ID after a write");
     write_reg(ADDR_CTRL, 32'hFFFF_FFF0);
     expect_reg(ADDR_CTRL, 32'h0, "CTRL");
     foreach (unmapped[i]) begin
@@ -2167,7 +2187,7 @@ module namaka_sds_tb;
       default:  watchdog_ns = 1.5e6;
     endcase
     options_read = 1'b1;
-    $display("test %s, seed %0d, core period %0.3f ns, SLICE_DEPTH %0d", test_name, seed, period_ns, DEPTH);
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
 
     bring_up();
     case (test_name)

@@ -15,7 +15,14 @@ of each run that decided something is in its own file in this folder.
 run    commit    stage reached       WNS (ns)     TNS (ns)   hold (ns) overflow    DRC        area (um2)    record
 =====  ========  ==================  ===========  =========  ========  ==========  =========  ============  ===========================
 r01    e129b8c   global placement    +0.051       0          \-        \-          \-         749,606       r01_trial_placement.rst
+r02    5f11f0e   clock tree          +0.000       0          +0.100    \-          \-         988,043       r02_clock_trees.rst
+r03    5f11f0e   global route        +0.859       0          +0.100    32          \-         1,036,315     r03_global_route.rst
+r04    178f7a1   sign-off            +0.405       0          +0.017    32          0          1,030,859     r04_routed_signoff.rst
+r05    178f7a1   sign-off (part)     +0.416       0          -0.006    \-          \-         \-            r05_port_buffers.rst
 =====  ========  ==================  ===========  =========  ========  ==========  =========  ============  ===========================
 
-The area is the standard-cell area of the synthesized netlist, before scan
-insertion. The SRAMs add 1,200,819 um2.
+The area of r01 is the standard-cell area of the synthesized netlist, before
+scan insertion, and from r02 on that of the layout at the stage reached. The
+SRAMs add 1,200,819 um2. From r02 on, slack is the worst over both modes and
+both corners, r04's from sign-off on extracted wires, and DRC counts the
+router's markers.

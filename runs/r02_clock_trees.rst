@@ -62,7 +62,8 @@ quarter-rate tree 0.5 ns later at slow. The step is now a no-op.
 
 The following table gives the insertion delay at slow (ns, from the core
 root) and the worst crossing skew over both corners, as the project's
-scripts read them on placement parasitics.
+scripts read them on placement parasitics. The first row is the timer's
+own latency report, taken before those scripts existed.
 
 ==============================================  ==========  ==========  ===========  ==============
 tree                                            core        half        quarter      crossing worst
@@ -79,7 +80,8 @@ The last two rows are on the placement of r04, whose pin channels are kept
 clear of the crossbar (r03). Its core tree is 0.4 ns later than on the r01
 placement, so the tree misses the 2.7 ns and 3.2 ns insertion limits and the
 0.6 ns crossing limit at slow on placement parasitics, while the fast
-corner meets all three. Section 3 of r04 gives the routed figures.
+corner meets all three. Section 4 of r04 gives the routed figures, which
+meet them.
 
 4. Not checked
 ==============

@@ -78,6 +78,7 @@ clock_skew          pass      worst 0.54 ns (core, slow)
 forwarded           fail      0.73 to 0.86 ns at slow (limit 0.5), 0.29 to 0.36 at fast
 check-floorplan     pass      21 of 21, eight chains of 1,334 or 1,335 flops
 scan flush          fail      the chain tracer stops at hold cells on the scan paths
+fourstate           pass      no control output unknown after reset (on the RTL)
 ==================  ========  =======================================================
 
 On extracted wires the trees came out 0.3 ns earlier than the placement
@@ -116,6 +117,6 @@ gates that hold repair puts on scan paths.
 
 The two slowest tiles of the extra DRC rules had not ended when this record
 was written; section 3 lists what the other tiles and the main deck found.
-The ``shift`` run of ``forwarded`` is not part of that script. The
-``fourstate`` check ran after sign-off in ``make signoff``; see the sign-off
-excerpt.
+The ``shift`` run of ``forwarded`` is not part of that script. The own
+checks were run on the same build beside the sign-off, as ``make signoff``
+runs them only after it.

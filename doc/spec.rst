@@ -33,9 +33,9 @@ fabric clock             50 MHz, asynchronous to the core
 banks                    8 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um
 drain rate               6 slices in 16 core cycles with all groups shifting
 fill rate                one word per core cycle
-cells                    about 31,000 planned, set at first synthesis (section 13)
-``SLICE_DEPTH``          2 or 3, set at first synthesis
-outline                  about 2,350 x 1,570 um planned, set at first synthesis
+cells                    34,279 synthesized at ``SLICE_DEPTH`` 2 (section 13)
+``SLICE_DEPTH``          2, set at first synthesis (section 13)
+outline                  2,525.28 x 1,693.44 um (die), set at first synthesis
 slow corner              1.08 V, 125 C, setup and hold
 fast corner              1.32 V, -40 C (cells) and -55 C (SRAM), hold
 =======================  ==========================================================
@@ -695,6 +695,24 @@ them on the long read-data wires. The estimate is therefore about 25,000
 cells at ``SLICE_DEPTH`` 2 and 29,000 at ``SLICE_DEPTH`` 3, which points to
 3. The cell count, the choice of ``SLICE_DEPTH`` and the outline are set at
 first synthesis.
+
+The first synthesis (run r01) gave the counts below, at the slow corner.
+The estimate above was low by about 9,000 cells, mainly in the scheduler's
+per-pin slice counts and copied configuration and in the crossbar's select
+logic.
+
+=============  =======  ========  ===============  ======  ================
+SLICE_DEPTH    cells    buffers   without buffers  flops   cell area (um2)
+=============  =======  ========  ===============  ======  ================
+2              34,279   2,295     31,984           10,677  749,606
+3              39,247   2,422     36,825           12,861  882,136
+=============  =======  ========  ===============  ======  ================
+
+``SLICE_DEPTH`` is therefore set to 2, which comes nearest 31,000 cells.
+Counting each flop at its scan twin's area gives 955,503 um2 of cells, and
+the outline formula of section 8.1 then gives a core of 2,505.12 x
+1,670.76 um and a die of 2,525.28 x 1,693.44 um at 51.96% utilization. The
+east strip is about 776 um wide rather than 600 um.
 
 14. Verification and sign-off
 =============================

@@ -19,7 +19,8 @@ case. The plan was then fixed, and the fixes stand in the Namaka-SDS
 Specification and the Namaka-SDS Interface Specification. The fixed plan and
 the Interface Specification were then reviewed again in the same way, and
 that second review gave the R2 rows. A row stays open until the test or run
-that covers it has passed, and no such test or run has yet been made.
+that covers it has passed. Run r04 is the first routed layout and its whole
+sign-off, recorded with the runs.
 
 2. Findings
 ===========
@@ -47,7 +48,7 @@ The following table lists the findings of the first review. Runs named
        loses to a write retries its bank, and grants go earliest deadline
        first.
      - ``+test=coincidence``, ``+test=workload``
-     - open
+     - passed, bench at ``c761944``
    * - DR-2
      - The divided clocks are register outputs, so in RTL a holding register
        popped on a shared edge gives the shift register slice 7 while the
@@ -56,7 +57,7 @@ The following table lists the findings of the first review. Runs named
      - Core registers that feed divided registers change only on core edges
        that are not divided rising edges.
      - RTL assertions in every bench run, ``tools/fourstate.sh``
-     - open
+     - passed, bench at ``c761944``
    * - DR-3
      - Half and quarter taken from bits 0 and 1 of a binary counter put every
        quarter-rate rise on a half-rate fall.
@@ -64,7 +65,7 @@ The following table lists the findings of the first review. Runs named
      - A closed two-bit state machine in which half toggles on every edge and
        quarter toggles when half rises, both low in reset.
      - RTL assertions in every bench run, ``tools/fourstate.sh``
-     - open
+     - passed, bench and four-state check
    * - DR-4
      - The counter of the phase enables sat on the early tap, so its paths to
        balanced flops carried 0.72 to 1.7 ns of skew and about 1 ns of hold
@@ -72,16 +73,16 @@ The following table lists the findings of the first review. Runs named
      - high
      - Only the two divider registers take the early tap and read nothing but
        each other. The phase enables come from a copy on the balanced tree.
-     - first full layout run, not yet run
-     - open
+     - run r04, the first routed layout
+     - passed, r04
    * - DR-5
      - Nine output registers and the clock gate of a group on one leaf are 10
        clock pins against the fanout limit of 8.
      - high
      - Two matched leaves from one parent buffer at the group's ports,
        alignment measured at both corners.
-     - first full layout run, not yet run
-     - open
+     - run r04, the first routed layout
+     - open: r04 aligns 0.73 to 0.86 ns
    * - DR-6
      - With a synchronizer on ``hresetn``, the bridge leaves reset two
        ``hclk`` edges late while ``hreadyout`` is high, so the first two
@@ -90,7 +91,7 @@ The following table lists the findings of the first review. Runs named
      - ``hresetn`` is synchronous to ``hclk`` and clears the bridge directly,
        with recovery and removal timed.
      - ``+test=fabric_reset``
-     - open
+     - passed, bench at ``c761944``
    * - DR-7
      - A core reset after the acknowledge was sampled clears the read
        register, and a request raised before a short reset is carried out
@@ -100,14 +101,14 @@ The following table lists the findings of the first review. Runs named
        only after seeing it low since its reset, and a synchronized ready
        level makes the bridge answer ERROR.
      - ``+test=core_reset`` in each handshake phase
-     - open
+     - passed, bench at ``c761944``
    * - DR-8
      - Pin 5 requests slots 40 and 41, the controller returns 41 first, and
        the pin shifts a stale slice.
      - medium
      - Fills of one pin return in request order, and pins may interleave.
      - ``+test=fill_order``
-     - open
+     - passed, bench at ``c761944``
    * - DR-9
      - A fill requested before a core reset and returned after it counts as
        the first fill of the new pattern and shifts every later slice by one.
@@ -115,7 +116,7 @@ The following table lists the findings of the first review. Runs named
      - A fill that is not its pin's next outstanding slot is accepted,
        dropped and counted, and the controller is reset with ``rst_core_n``.
      - ``+test=reset_fills``
-     - open
+     - passed, bench at ``c761944``
    * - DR-10
      - At ``SLICE_DEPTH`` 3, slice n loses to a write and slice n+1 of the
        same pin is granted first, so entries filled in arrival order shift
@@ -124,7 +125,7 @@ The following table lists the findings of the first review. Runs named
      - Holding entries are chosen by slot number, and losing reads retry
        their own bank.
      - ``+test=coincidence`` at ``SLICE_DEPTH`` 3
-     - open
+     - passed, bench at ``c761944``
    * - DR-11
      - Counting holding-register loads over a window reads 374.94 against 375,
        and a fill burst that starts while ``fill_ready`` is low reads 999.76.
@@ -133,15 +134,15 @@ The following table lists the findings of the first review. Runs named
        cycles from a quarter-rate edge, and the fill figure counts from the
        first word offered while ``fill_ready`` is high.
      - ``+test=workload``
-     - open
+     - passed, bench at ``c761944``
    * - DR-12
      - About 290 read-data wires leave a centre channel at its east mouth
        against about 230 tracks in an 80 um channel.
      - medium
      - Channels of at least 110 um, aligned across the columns, and a gap of
        100 um between the columns.
-     - first full layout run, not yet run
-     - open
+     - run r04, the first routed layout
+     - passed, r04 routed with no marker
    * - DR-13
      - Bypassing the divider moves the divided sinks about 0.4 ns earlier at
        slow, and feeding the fabric mux from ``clk_core`` lands fabric sinks
@@ -150,8 +151,8 @@ The following table lists the findings of the first review. Runs named
      - Each bypass mux takes its shift input from a tap matched to the
        functional latency, lockup latches stand where a chain changes tree,
        and hold is repaired in both modes.
-     - first full layout run, not yet run
-     - open
+     - run r04, the first routed layout
+     - passed, r04 slack and skew
    * - DR-14
      - ``A_DIN`` needs over 1 ns of hold at slow against 0.36 ns of
        clock-to-output, so each data and address input needs about two delay
@@ -159,8 +160,8 @@ The following table lists the findings of the first review. Runs named
      - medium
      - Counted in the estimate and the channel height, byte masks tied high,
        hold repaired with a margin.
-     - first full layout run, not yet run
-     - open
+     - run r04, the first routed layout
+     - passed, r04 hold
 
 3. Second review
 ================
@@ -188,7 +189,7 @@ outcomes.
        that needs a slice has one. ``STATUS.UNDERRUN`` and
        ``STATUS.WAITING`` show it (Interface Specification, section 4.3).
      - ``+test=underrun``
-     - open
+     - passed, bench at ``c761944``
    * - R2-2
      - A 33-cell chain leaves a partly used slice at the end of each load,
        and the plan did not say where the next load starts.
@@ -197,7 +198,7 @@ outcomes.
        capture cycles use none, and a run starts at bit 0 of the pin's next
        slot (Interface Specification, section 1.3).
      - ``+test=chains`` with lengths that are not multiples of 32
-     - open
+     - passed, bench at ``c761944``
    * - R2-3
      - Scan capture is untimed in both sign-off modes, since ``func`` holds
        ``test_mode`` at 0 and a shift mode with ``test_se`` held at 1 times
@@ -207,7 +208,7 @@ outcomes.
        ``test_se`` free and time all trees as one clock from ``clk_core``,
        so capture paths, core to fabric included, get setup and hold.
      - shift-mode timing in sign-off, not yet run
-     - open
+     - passed, r04 shift-mode slack
    * - R2-4
      - After a core reset, fill words of requests made before it are taken
        as the answers to new requests.
@@ -217,7 +218,7 @@ outcomes.
        Interface Specification, section 3.3, and in the Namaka-SDS
        Integration Notes.
      - ``+test=reset_fills`` with slot 0 outstanding
-     - open
+     - passed, bench at ``c761944``
    * - R2-5
      - A core reset clears the core-side request synchronizer to 0, which
        reads as the request seen low and re-arms the bridge while a request
@@ -226,7 +227,7 @@ outcomes.
      - Fixed. The core-side request synchronizer resets to the request-high
        value, so only a low level sampled from the fabric arms it.
      - ``+test=core_reset`` in each handshake phase
-     - open
+     - passed, bench at ``c761944``
 
 4. Checked and found sound
 ==========================

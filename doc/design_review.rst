@@ -207,7 +207,7 @@ outcomes.
      - Fixed. The shift constraints hold ``test_mode`` at 1, leave
        ``test_se`` free and time all trees as one clock from ``clk_core``,
        so capture paths, core to fabric included, get setup and hold.
-     - shift-mode timing in sign-off, not yet run
+     - shift-mode timing in the sign-off of run r04
      - passed, r04 shift-mode slack
    * - R2-4
      - After a core reset, fill words of requests made before it are taken

@@ -395,9 +395,11 @@ horizontally.
 The SRAMs stand in two columns of four, ten rows (37.8 um) below the north
 edge of the core. In each column two facing pairs share a horizontal pin
 channel of 110 um, with the upper SRAM in R0 (pins down) and the lower one
-in MX (pins up), and the pairs meet back to back. A column is
-4 x 191.34 + 2 x 110 = 985.36 um tall, and 988.92 um once each SRAM is
-snapped to the 3.78 um rows, which widens the channels to 111.06 um. The
+in MX (pins up), and the pairs stand back to back. A column is
+4 x 191.34 + 2 x 110 = 985.36 um tall without a gap between the pairs.
+Snapping each SRAM to the 3.78 um rows widens the channels to 111.06 um,
+and the pairs stand 5.22 um apart, the first row boundary beyond the kit's
+1.8 um n-well spacing (rule NW.b1), so a column is 992.70 um tall. The
 channels of the two columns are aligned, and a 100 um gap separates the
 columns. One row along each pin edge is kept free of cells for the pin
 escapes, and the gap is kept free of cells for wiring.

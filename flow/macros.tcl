@@ -48,9 +48,12 @@ set channel    [expr {round(110.0 * $dbu)}]
 set north_band [expr {10 * $row_height}]
 
 # Lower SRAMs are mirrored so that each pair faces its channel. The pairs
-# meet back to back at the next row boundary.
+# stand back to back at the first row boundary that leaves 1.8 um between
+# them, because the kit's n-well spacing rule NW.b1 bars a narrower gap
+# between the two SRAMs' wells.
+set well_space   [expr {round(1.8 * $dbu)}]
 set pair_pitch   [snap_up [expr {$height + $channel}] $row_height]
-set back_to_back [snap_up [expr {$pair_pitch + $height}] $row_height]
+set back_to_back [snap_up [expr {$pair_pitch + $height + $well_space}] $row_height]
 set slot_y       [list 0 $pair_pitch $back_to_back [expr {$back_to_back + $pair_pitch}]]
 set slot_orient  {MX R0 MX R0}
 set column_top   [expr {[lindex $slot_y 3] + $height}]

@@ -7,6 +7,7 @@ set utilization_band   {50.0 55.0}
 set aspect_band        {1.4 1.6}
 set keepout_size       200.0
 set channel_min        110.0
+set well_space         1.8
 set column_gap_band    {90.0 120.0}
 set fill_strip_max     100.0
 set chain_count        8
@@ -356,7 +357,7 @@ if {[llength $column_x] == 2} {
       if {$lower_channel < $channel_min || $upper_channel < $channel_min} {
         lappend problems [format "channels %.2f and %.2f um" $lower_channel $upper_channel]
       }
-      if {$back_to_back < 0 || $back_to_back >= $row_height / double($dbu)} {
+      if {$back_to_back < $well_space || $back_to_back >= $well_space + $row_height / double($dbu)} {
         lappend problems [format "pairs %.2f um apart" $back_to_back]
       }
       lappend channel_y [list [[[lindex $stack 0] getBBox] yMax] [[[lindex $stack 2] getBBox] yMax]]

@@ -26,7 +26,7 @@
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "namaka_sds_tb",
     "files": ["tb/sds_model.sv", "tb/namaka_sds_tb.sv"],

@@ -80,6 +80,23 @@ modes     = ["shift"]
 input_ns  = [0.0, 17.0]
 output_ns = [0.0, 15.3]
 
+# The two divider registers take an early tap of the core tree, one divider
+# clock-to-output ahead, so that the divided trees behind them land on the
+# core sinks (Namaka-SDS Specification, section 10). In shift mode every scan
+# flop counts as a port register through test_se, these two included.
+[[timing.offset]]
+name   = ["u_clkrst/div_half_q*", "u_clkrst/div_quarter_q*"]
+reason = "divider registers on the early tap of the core tree by design, so the divided trees start one clock-to-output behind the core tree"
+
+# ==========================================================================
+# Decks
+# ==========================================================================
+
+# Over 10,000 cells a release leaves out the kit's extra rules, and the
+# slowest of their tiles ran past 97 minutes on this block in run r04.
+[decks]
+extra_rules = false
+
 # ==========================================================================
 # Crossings
 # ==========================================================================

@@ -50,7 +50,7 @@ module namaka_sds_tb;
   // Clocks
   // ------------------------------------------------------------------------
   logic    clk_core = 1'b0;
-  logic    hclk = 1'b0;
+  logic    fabric_clock = 1'b0;
   longint  core_edge = 0;
   realtime core_rise_time = 0.0;
 
@@ -72,9 +72,9 @@ module namaka_sds_tb;
   initial begin
     #(HCLK_START);
     forever begin
-      hclk = 1'b1;
+      fabric_clock = 1'b1;
       #(HCLK_NS / 2.0);
-      hclk = 1'b0;
+      fabric_clock = 1'b0;
       #(HCLK_NS / 2.0);
     end
   end
@@ -112,14 +112,21 @@ module namaka_sds_tb;
   logic [3:0]  resp_drive [GROUPS];
 
   logic        test_mode = 1'b0;
+  wire         hclk;
+  wire         hclk_port;
   logic        test_se = 1'b0;
   logic [7:0]  test_si = '0;
   logic [7:0]  test_so;
 
+  // In scan test the fabric side runs on the core clock, so the master does
+  // too, and the hclk port is held low to show that it is not used
+  assign hclk      = test_mode ? clk_core : fabric_clock;
+  assign hclk_port = test_mode ? 1'b0 : fabric_clock;
+
   namaka_sds dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
-    .hclk       (hclk),
+    .hclk       (hclk_port),
     .hresetn    (hresetn),
     .fill_valid (fill_valid),
     .fill_ready (fill_ready),
@@ -217,6 +224,7 @@ module namaka_sds_tb;
   // Resets and divided-clock phase
   // ------------------------------------------------------------------------
   bit     checks_on = 1'b0;
+  bit     scan_clocks = 1'b0;
   bit     core_in_reset = 1'b0;
   longint reset_assert_edge = 0;
   longint release_edge = 0;
@@ -467,7 +475,7 @@ module namaka_sds_tb;
     int position;
     bit pulse_expected;
 
-    if (!checks_on) return;
+    if (!checks_on || scan_clocks) return;
     position = cycle_position(g);
 
     if (position < 0) begin
@@ -502,7 +510,7 @@ module namaka_sds_tb;
   // DUT side: sample at the falling edge of the forwarded clock, drive the
   // response for the sample that ends the cycle
   task automatic dut_sample(int g);
-    if (!checks_on || core_in_reset || broken[g]) return;
+    if (!checks_on || scan_clocks || core_in_reset || broken[g]) return;
     if (cycle_kind[g] == CYCLE_SHIFT) begin
       if (stim_w[g] !== expect_stim[g] || oe_w[g] !== expect_oe[g]) begin
         group_error(g, $sformatf("shift %0d: stim %h stim_oe %h, expected %h %h",
@@ -523,7 +531,7 @@ module namaka_sds_tb;
   // Forwarded clocks rise only on the edges of their divided clock
   task automatic sclk_rise(int g);
     longint origin;
-    if (!checks_on) return;
+    if (!checks_on || scan_clocks) return;
     if (core_in_reset || $realtime != core_rise_time) begin
       group_error(g, "sclk rose away from a core clock edge");
       return;
@@ -875,7 +883,7 @@ module namaka_sds_tb;
 
   task automatic check_reset_levels();
     string problem;
-    if (!checks_on || level_reported) return;
+    if (!checks_on || scan_clocks || level_reported) return;
     problem = "";
     if (core_in_reset ? core_edge > reset_assert_edge : core_edge <= release_edge + 1) begin
       if (fill_ready !== 1'b0) problem = "fill_ready high in core reset";
@@ -1050,6 +1058,19 @@ module namaka_sds_tb;
   task automatic wait_hclk(int n);
     repeat (n) @(posedge hclk);
   endtask
+
+  // Bounds a wait on a condition that the caller polls once per core cycle
+  longint deadline = 0;
+
+  task automatic start_deadline(int cycles);
+    deadline = core_edge + cycles;
+  endtask
+
+  function automatic bit past_deadline(string what);
+    if (core_edge < deadline) return 1'b0;
+    fail($sformatf("gave up waiting for %s", what));
+    return 1'b1;
+  endfunction
 
   // Somewhere in the middle of a core cycle, away from both edges
   task automatic to_core_middle();
@@ -1512,6 +1533,8 @@ module namaka_sds_tb;
     wait_core(30);
     check_fill_drops();
     inject_pins = '1;
+    test_mode_access();
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS after test mode");
   endtask
 
   // Write, then a read of the same register in the data phase of the
@@ -1552,6 +1575,57 @@ module namaka_sds_tb;
     do begin @(posedge hclk); n++; end while (hready !== 1'b1 && n < 200);
     if (hresp !== 1'b0) fail("transfer behind another slave answered ERROR");
     regs.write(addr_chain_len(3, 6), 32'h0777);
+  endtask
+
+  // Scan-test clocking: with test_mode high the fabric clock comes from
+  // clk_core and the core reset synchronizer is bypassed. Streaming is not
+  // specified in this mode, so only the register path is used.
+  task automatic test_mode_access();
+    int ready_edge;
+
+    note("register access in test mode");
+    to_core_middle();
+    assert_core_reset();
+    scan_clocks = 1'b1;
+    test_mode = 1'b1;
+    wait_core(4);
+    to_core_middle();
+    rst_core_n = 1'b1;
+    ready_edge = -1;
+    for (int n = 1; n <= 4; n++) begin
+      @(posedge clk_core);
+      if (fill_ready === 1'b1 && ready_edge < 0) ready_edge = n;
+    end
+    core_in_reset = 1'b0;
+    if (ready_edge < 0 || ready_edge > 2) fail($sformatf("fill_ready rose %0d core edges after the reset in test mode", ready_edge));
+    wait_ahb_ready();
+    configure(1, with_chains(cfg_uniform(40, 2, 3, 0), 40, 33, 0, 1, 40, 7, 0, 32));
+    check_config_regs();
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS in test mode");
+
+    // Back to functional clocks
+    to_core_middle();
+    assert_core_reset();
+    test_mode = 1'b0;
+    wait_core(4);
+    scan_clocks = 1'b0;
+    release_core_reset();
+    wait_ahb_ready();
+    check_config_regs();
+  endtask
+
+  // Writes of ones to every other address leave flags and counters alone
+  task automatic write_elsewhere();
+    logic [11:0] unmapped[$];
+    unmapped = '{12'h010, 12'h03C, 12'h04C, 12'h070, 12'h0CC, 12'h140, 12'h1FC, 12'h240, 12'h408, 12'hFFC};
+    for (int g = 0; g < GROUPS; g++) begin
+      write_reg(addr_shift_len(g), 32'hFFFF_FFFF);
+      write_reg(addr_loads(g), 32'hFFFF_FFFF);
+      write_reg(addr_capture(g), 32'hFFFF_FFFF);
+      for (int k = 0; k < 8; k++) write_reg(addr_chain_len(g, k), 32'hFFFF_FFFF);
+    end
+    foreach (unmapped[i]) write_reg(unmapped[i], 32'hFFFF_FFFF);
+    write_reg(ADDR_ID, 32'hFFFF_FFFF);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1691,11 +1765,13 @@ module namaka_sds_tb;
     strict_no_underrun[3] = 1'b1;
     start_groups(4'hF);
 
-    while (!(in_wait[1] && shifting(1))) @(posedge clk_core);
+    start_deadline(20000);
+    while (!(in_wait[1] && shifting(1)) && !past_deadline("an underrun of group 1")) @(posedge clk_core);
     note("group 1 waits for pin 8");
     wait_core(1500);
     check_status("group 1 stalled");
-    while (!(in_wait[2] && shifting(2))) @(posedge clk_core);
+    start_deadline(20000);
+    while (!(in_wait[2] && shifting(2)) && !past_deadline("an underrun of group 2")) @(posedge clk_core);
     note("group 2 waits for pin 20");
     wait_core(1500);
     check_status("groups 1 and 2 stalled");
@@ -1706,6 +1782,9 @@ module namaka_sds_tb;
     wait_idle(4'hF);
     check_status("after the stalls");
     if (underrun_events[1] == 0 || underrun_events[2] == 0) fail("the stalls caused no underrun");
+    write_elsewhere();
+    check_status("after writes to other registers");
+    check_fail_counts();
     clear_underrun(4'hF);
     check_status("after clearing UNDERRUN");
     strict_no_underrun[0] = 1'b0;
@@ -1780,7 +1859,8 @@ module namaka_sds_tb;
     pin_stall[0] = 1'b1;
     keep_stale = 1'b1;
     start_groups(4'b0101);
-    while (pending[0].size() != 4 || !shifting(2)) @(posedge clk_core);
+    start_deadline(20000);
+    while ((pending[0].size() != 4 || !shifting(2)) && !past_deadline("four held requests of pin 0")) @(posedge clk_core);
     wait_core(200);
     if (!shifting(2)) fail("group 2 not streaming at the reset");
     assert_core_reset();
@@ -1802,7 +1882,8 @@ module namaka_sds_tb;
       injected.push_back(stale[i]);
     end
     stale.delete();
-    while (injected.size() != 0) @(posedge clk_core);
+    start_deadline(5000);
+    while (injected.size() != 0 && !past_deadline("the stale words")) @(posedge clk_core);
     wait_core(30);
     check_fill_drops();
     if (drop_events - drop_base_low < 4) fail("stale words were not offered");
@@ -1815,7 +1896,8 @@ module namaka_sds_tb;
     c = cfg_uniform(256, 2, 1, 256);
     configure(2, c);
     start_groups(4'b0101);
-    while (requested[0] < 2) @(posedge clk_core);
+    start_deadline(20000);
+    while (requested[0] < 2 && !past_deadline("requests of pin 0")) @(posedge clk_core);
     begin
       fill_word_t w;
       w.due   = core_edge;
@@ -2077,7 +2159,8 @@ module namaka_sds_tb;
     stall_until = core_edge + 2900;
     wait_core(4);
     burst_state = 1;
-    while (burst_state != 3) @(posedge clk_core);
+    start_deadline(12000);
+    while (burst_state != 3 && !past_deadline("the end of the fill burst")) @(posedge clk_core);
     if (burst_words < 1024) fail($sformatf("fill burst of %0d words, at least 1024 needed", burst_words));
 
     while (core_edge < window_start + WINDOW + 4) @(posedge clk_core);

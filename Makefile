@@ -123,7 +123,7 @@ STAGE_SETTINGS = "tools=$(TOOL_VERSIONS)" "settings=$(MAKEOVERRIDES)"
 
 .PHONY: ci
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/so
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/so
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equivalence

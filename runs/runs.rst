@@ -19,6 +19,7 @@ r02    5f11f0e   clock tree          +0.000       0          +0.100    \-       
 r03    5f11f0e   global route        +0.859       0          +0.100    32          \-         1,036,315     r03_global_route.rst
 r04    178f7a1   sign-off            +0.405       0          +0.017    32          0          1,030,859     r04_routed_signoff.rst
 r05    178f7a1   sign-off (part)     +0.416       0          -0.006    \-          \-         \-            r05_port_buffers.rst
+r06    34bc459   sign-off            +0.774       0          +0.030    \-          0          1,026,372     r06_spacing_and_config.rst
 =====  ========  ==================  ===========  =========  ========  ==========  =========  ============  ===========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before

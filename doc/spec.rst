@@ -719,6 +719,10 @@ east strip is about 776 um wide rather than 600 um.
 14. Verification and sign-off
 =============================
 
+The RTL was frozen at commit ``cccf5cb``, once the first routed sign-off
+(run r04) called for no RTL change. Every later RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
+
 14.1 Testbench
 --------------
 

@@ -324,7 +324,8 @@ module namaka_sds_tb;
     broken[g] = 1'b1;
   endfunction
 
-  // Null-safe views of a run, since && on a null handle is not short-circuited everywhere
+  // Null-safe views of a run. The simulator may evaluate both sides of &&,
+  // so a handle is never tested and used in one expression.
   function automatic bit ended(group_run r);
     if (r == null) return 1'b1;
     return r.done();
@@ -351,7 +352,6 @@ module namaka_sds_tb;
     if (runs[g] == null) return slices_done_count(p);
     if (!run_started[g]) return slices_done_count(p);
     return slices_done_count(p) + runs[g].slices_started(p % 8);
-    return slices_done_count(p);
   endfunction
 
   // One cycle of a group, seen at the core falling edge after its start
@@ -373,7 +373,7 @@ module namaka_sds_tb;
     // Responses not sampled in this cycle are driven wrong on purpose
     resp_drive[g] <= 4'(rand32());
 
-    if (kind != CYCLE_SHIFT && (stim_w[g] != 4'h0 || oe_w[g] != 4'h0)) begin
+    if (kind != CYCLE_SHIFT && (stim_w[g] !== 4'h0 || oe_w[g] !== 4'h0)) begin
       group_error(g, $sformatf("stim %h stim_oe %h in a %s cycle", stim_w[g], oe_w[g], kind.name()));
     end
 
@@ -1614,18 +1614,37 @@ module namaka_sds_tb;
     check_config_regs();
   endtask
 
-  // Writes of ones to every other address leave flags and counters alone
+  // Writes of ones to every other register and to every address one bit
+  // away from CTRL, STATUS and FILL_DROPS leave the flags alone; counters
+  // change only where the write clears them
   task automatic write_elsewhere();
-    logic [11:0] unmapped[$];
-    unmapped = '{12'h010, 12'h03C, 12'h04C, 12'h070, 12'h0CC, 12'h140, 12'h1FC, 12'h240, 12'h408, 12'hFFC};
-    for (int g = 0; g < GROUPS; g++) begin
-      write_reg(addr_shift_len(g), 32'hFFFF_FFFF);
-      write_reg(addr_loads(g), 32'hFFFF_FFFF);
-      write_reg(addr_capture(g), 32'hFFFF_FFFF);
-      for (int k = 0; k < 8; k++) write_reg(addr_chain_len(g, k), 32'hFFFF_FFFF);
+    logic [11:0] targets[$];
+    logic [11:0] a;
+    int          g;
+    int          k;
+
+    for (int i = 0; i < GROUPS; i++) begin
+      targets.push_back(addr_shift_len(i));
+      targets.push_back(addr_loads(i));
+      targets.push_back(addr_capture(i));
+      for (int c = 0; c < 8; c++) targets.push_back(addr_chain_len(i, c));
     end
-    foreach (unmapped[i]) write_reg(unmapped[i], 32'hFFFF_FFFF);
-    write_reg(ADDR_ID, 32'hFFFF_FFFF);
+    foreach (targets[i]) write_reg(targets[i], 32'hFFFF_FFFF);
+    targets.delete();
+    for (int bit_index = 2; bit_index < 12; bit_index++) begin
+      targets.push_back(ADDR_CTRL ^ (12'h1 << bit_index));
+      targets.push_back(ADDR_STATUS ^ (12'h1 << bit_index));
+      targets.push_back(ADDR_FILL_DROPS ^ (12'h1 << bit_index));
+    end
+    foreach (targets[i]) begin
+      a = targets[i];
+      case (decode(a, g, k))
+        REG_CTRL, REG_STATUS: ;
+        REG_FILL_DROPS: clear_fill_drops();
+        REG_FAIL_COUNT: clear_fail_count(k);
+        default: write_reg(a, 32'hFFFF_FFFF);
+      endcase
+    end
   endtask
 
   // ------------------------------------------------------------------------

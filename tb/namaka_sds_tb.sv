@@ -429,6 +429,7 @@ module namaka_sds_tb;
         end else if (r.next_cycle() != CYCLE_SHIFT) begin
           group_error(g, $sformatf("shift cycle at capture position %0d of load %0d", r.position, r.load));
         end else begin
+          check_delivered(g, r);
           run_started[g] = 1'b1;
           shift_cycles[g]++;
           for (int k = 0; k < 4; k++) begin
@@ -468,6 +469,25 @@ module namaka_sds_tb;
         end
       end
     endcase
+  endtask
+
+  // A group shifts only with every active pin's first slice at hand, and a
+  // bit only once its slice has been taken on the fill port
+  task automatic check_delivered(int g, group_run r);
+    int          p;
+    int unsigned filled;
+    int unsigned needed;
+    for (int k = 0; k < 8; k++) begin
+      p = 8 * g + k;
+      filled = requested[p] - pending[p].size();
+      if (!r.shifted && effective_len(r.cfg, k) > 0 && filled <= r.first[k]) begin
+        group_error(g, $sformatf("first shift before pin %0d holds its first slice", p));
+      end
+      if (uses_bit(r.cfg, k, r.position)) begin
+        needed = r.first[k] + r.bits_used[k] / SLICE_BITS;
+        if (filled <= needed) group_error(g, $sformatf("pin %0d shifts slice %0d before its fill word", p, needed));
+      end
+    end
   endtask
 
   // Group outputs at every core falling edge

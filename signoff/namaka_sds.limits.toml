@@ -90,3 +90,9 @@ min    = 375
 [[goal]]
 figure = "bench_fill_words_per_kcycle"
 min    = 1000
+
+# Outline at RTL freeze: 52% starting utilization at about 1.5:1 gives a die
+# of 2,525.28 x 1,693.44 um (4,276,410 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 4276500

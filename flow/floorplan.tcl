@@ -46,26 +46,19 @@ foreach inst [$block getInsts] {
 # Outline
 # ==========================================================================
 
-# The flow has laid a first outline from CORE_UTILIZATION over the plain
-# netlist. It is replaced by one that counts the scan flops and leaves the
-# keep-out out of the core, at the same utilization and aspect ratio.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set keepout     200.0
+# The outline was frozen with the RTL (Namaka-SDS Specification, section
+# 8.1): 52% over the first netlist with scan flops at 1.5:1, less the
+# keep-out. It stays fixed, so that a later netlist cannot move the block's
+# size; the figures above are only reported against it.
+set die_width   2525.28
+set die_height  1693.44
 set margin_x    [expr {21 * $site_width}]
 set margin_y    [expr {3 * $row_height}]
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
+set keepout      200.0
 set keepout_core [expr {($keepout - $margin_x) * ($keepout - $margin_y)}]
-set core_target  [expr {($scan_area + $macro_area) / $utilization + $keepout_core}]
-set core_height  [expr {sqrt($core_target / $aspect)}]
-set core_width   [expr {$core_target / $core_height}]
-
-set site_dbu    [$site getWidth]
-set row_dbu     [$site getHeight]
-set core_width  [expr {int(ceil($core_width * $dbu / $site_dbu)) * $site_dbu / double($dbu)}]
-set core_height [expr {int(ceil($core_height * $dbu / $row_dbu)) * $row_dbu / double($dbu)}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan \
   -site      [$site getName] \

@@ -5,6 +5,7 @@
 set target_utilization 52.0
 set utilization_band   {50.0 55.0}
 set aspect_band        {1.4 1.6}
+set frozen_die         {2525.28 1693.44}
 set keepout_size       200.0
 set channel_min        110.0
 set well_space         1.8
@@ -95,6 +96,13 @@ set keepout_y1 [$die yMax]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 report [expr {$aspect >= [lindex $aspect_band 0] && $aspect <= [lindex $aspect_band 1]}] outline \
   [format "die %.2f x %.2f um, aspect %.3f, allowed %s" [um [$die dx]] [um [$die dy]] $aspect $aspect_band]
+
+# The outline is fixed since RTL freeze
+set die_size [list [format %.2f [um [$die dx]]] [format %.2f [um [$die dy]]]]
+report [expr {[$die xMin] == 0 && [$die yMin] == 0 \
+  && abs([um [$die dx]] - [lindex $frozen_die 0]) < 0.001 \
+  && abs([um [$die dy]] - [lindex $frozen_die 1]) < 0.001}] frozen_outline \
+  [format "die %s x %s um, frozen %s x %s um" {*}$die_size {*}$frozen_die]
 
 set cell_area  0.0
 set macro_area 0.0

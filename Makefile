@@ -114,6 +114,17 @@ CI_DIR    := $(BUILD)/ci
 
 include tools/tools.mk
 
+# Scripts read by each stage of the layout flow. The settings file is read
+# by every stage.
+PLACE_SCRIPTS := flow/config.mk flow/clock_cells.tcl flow/floorplan.tcl flow/tracks.tcl \
+                 flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/scan_swap.tcl \
+                 flow/pdn.tcl flow/regions.tcl flow/scan_stitch.tcl flow/check_place.tcl \
+                 flow/check_constraints.tcl
+CTS_SCRIPTS   := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/modes.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/global_route.tcl flow/antenna.tcl
+ECO_SCRIPTS   := flow/config.mk flow/eco.tcl flow/modes.tcl
+FINAL_SCRIPTS := flow/config.mk flow/gds_pins.py
+
 # Settings given on the command line count as inputs of every stage.
 STAGE_SETTINGS = "tools=$(TOOL_VERSIONS)" "settings=$(MAKEOVERRIDES)"
 
@@ -136,7 +147,7 @@ ci:
 .PHONY: synth
 synth: design-file
 	flow/stage.sh $(STAMPS)/synth.hash -o $(SYNTH_NETLIST) \
-	  $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) constraints tools/synth.tcl tools/tools.mk \
+	  $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) $(SDC) tools/synth.tcl tools/tools.mk \
 	  "parameters=$(RTL_PARAMETERS)" $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-synth
 
@@ -152,7 +163,7 @@ design-file:
 .PHONY: place
 place: synth
 	flow/stage.sh $(STAMPS)/place.hash -o $(PLACE_DEF) -o $(PLACE_NETLIST) \
-	  $(SYNTH_NETLIST) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
+	  $(SYNTH_NETLIST) $(SDC) $(PLACE_SCRIPTS) tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-place
 
 # --------------------------------------------------------------------------
@@ -162,7 +173,7 @@ place: synth
 .PHONY: cts
 cts: place
 	flow/stage.sh $(STAMPS)/cts.hash -o $(CTS_DB) \
-	  $(PLACE_DEF) constraints flow tools/tools.mk tools/even_tree.tcl $(STAGE_SETTINGS) \
+	  $(PLACE_DEF) constraints $(CTS_SCRIPTS) tools/tools.mk tools/even_tree.tcl $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-cts
 
 # Detailed routing starts only from a global route without overflow and
@@ -170,26 +181,26 @@ cts: place
 .PHONY: route
 route: cts
 	flow/stage.sh $(STAMPS)/route.hash -o $(ROUTE_DB) \
-	  $(CTS_DB) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
+	  $(CTS_DB) constraints $(ROUTE_SCRIPTS) tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-route
 
 .PHONY: eco
 eco: route
 	flow/stage.sh $(STAMPS)/eco.hash -o $(ECO_DB) \
-	  $(ROUTE_DB) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
+	  $(ROUTE_DB) constraints $(ECO_SCRIPTS) tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-eco
 
 .PHONY: gds
 gds: eco
 	flow/stage.sh $(STAMPS)/gds.hash -o $(FINAL_GDS) -o $(FINAL_DEF) \
-	  $(ECO_DB) constraints flow tools/tools.mk $(STAGE_SETTINGS) \
+	  $(ECO_DB) constraints $(FINAL_SCRIPTS) tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-final
 
 # GDS, LEF, a Liberty model for each corner, netlist, SPEF and SDC by mode
 .PHONY: views
 views: gds
 	flow/stage.sh $(STAMPS)/views.hash -o $(VIEWS_DIR)/$(TOP).lef \
-	  $(FINAL_DEF) $(FINAL_GDS) constraints flow/views.tcl tools/tools.mk $(STAGE_SETTINGS) \
+	  $(FINAL_DEF) $(FINAL_GDS) constraints flow/config.mk flow/views.tcl tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-views
 
 # --------------------------------------------------------------------------

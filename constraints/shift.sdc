@@ -8,16 +8,30 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ==========================================================================
 
-# In scan test every tree hangs from clk_core through the bypass muxes, so a
-# single clock times shift, and capture between all trees including the
-# fabric side, with setup and hold.
+# In scan test every tree hangs from clk_core through the bypass muxes, so
+# one clock and its undivided copies time shift, and capture between all
+# trees including the fabric side, with setup and hold.
 create_clock -name core_clk -period 40.0 [get_ports clk_core]
 
+# group trees, on the bypass mux outputs
+# The muxes pass clk_core undivided in scan test. The group ports are timed
+# against their own tree, as in functional mode, because the group trees
+# run about 1.2 ns ahead of the mean core arrival, and port budgets counted
+# from core_clk made hold repair pad every group output.
+create_generated_clock -name half_clk -source [get_ports clk_core] -divide_by 1 \
+    [get_pins u_clkrst/u_half_mux/u_cell/X]
+create_generated_clock -name quarter_clk -source [get_ports clk_core] -divide_by 1 \
+    [get_pins u_clkrst/u_quarter_mux/u_cell/X]
+
 # forwarded
-create_generated_clock -name g0_sclk -source [get_ports clk_core] -divide_by 1 [get_ports g0_sclk]
-create_generated_clock -name g1_sclk -source [get_ports clk_core] -divide_by 1 [get_ports g1_sclk]
-create_generated_clock -name g2_sclk -source [get_ports clk_core] -divide_by 1 [get_ports g2_sclk]
-create_generated_clock -name g3_sclk -source [get_ports clk_core] -divide_by 1 [get_ports g3_sclk]
+create_generated_clock -name g0_sclk -source [get_pins u_clkrst/u_half_mux/u_cell/X] \
+    -master_clock half_clk -divide_by 1 [get_ports g0_sclk]
+create_generated_clock -name g1_sclk -source [get_pins u_clkrst/u_half_mux/u_cell/X] \
+    -master_clock half_clk -divide_by 1 [get_ports g1_sclk]
+create_generated_clock -name g2_sclk -source [get_pins u_clkrst/u_quarter_mux/u_cell/X] \
+    -master_clock quarter_clk -divide_by 1 [get_ports g2_sclk]
+create_generated_clock -name g3_sclk -source [get_pins u_clkrst/u_quarter_mux/u_cell/X] \
+    -master_clock quarter_clk -divide_by 1 [get_ports g3_sclk]
 
 # uncertainty
 set_clock_uncertainty -setup 1.2  [all_clocks]
@@ -96,21 +110,25 @@ set_output_delay {*}$core -max 10.0 $bus_outputs
 set_output_delay {*}$core -min 0.0  $bus_outputs
 
 # ==========================================================================
-# Group ports
+# Group ports (half_clk for groups 0 and 1, quarter_clk for 2 and 3)
 # ==========================================================================
+
+set half [at_mean_arrival half_clk]
 
 set half_inputs  [get_ports {g0_resp[*] g1_resp[*]}]
 set half_outputs [get_ports {g0_stim[*] g0_stim_oe[*] g0_se g1_stim[*] g1_stim_oe[*] g1_se}]
 
-set_input_delay  {*}$core -max 8.5 $half_inputs
-set_input_delay  {*}$core -min 0.0 $half_inputs
-set_output_delay {*}$core -max 7.7 $half_outputs
-set_output_delay {*}$core -min 0.0 $half_outputs
+set_input_delay  {*}$half -max 8.5 $half_inputs
+set_input_delay  {*}$half -min 0.0 $half_inputs
+set_output_delay {*}$half -max 7.7 $half_outputs
+set_output_delay {*}$half -min 0.0 $half_outputs
+
+set quarter [at_mean_arrival quarter_clk]
 
 set quarter_inputs  [get_ports {g2_resp[*] g3_resp[*]}]
 set quarter_outputs [get_ports {g2_stim[*] g2_stim_oe[*] g2_se g3_stim[*] g3_stim_oe[*] g3_se}]
 
-set_input_delay  {*}$core -max 17.0 $quarter_inputs
-set_input_delay  {*}$core -min 0.0  $quarter_inputs
-set_output_delay {*}$core -max 15.3 $quarter_outputs
-set_output_delay {*}$core -min 0.0  $quarter_outputs
+set_input_delay  {*}$quarter -max 17.0 $quarter_inputs
+set_input_delay  {*}$quarter -min 0.0  $quarter_inputs
+set_output_delay {*}$quarter -max 15.3 $quarter_outputs
+set_output_delay {*}$quarter -min 0.0  $quarter_outputs

@@ -3,8 +3,8 @@
 # ==========================================================================
 
 # The flow sources this file inside a procedure, and the procedures below
-# share these two.
-global dbu instances
+# share these.
+global dbu instances core_x0 core_y0 core_x1 core_y1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -14,6 +14,7 @@ set row   3.78
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 proc plain_name {object} {
   string map {\\ ""} [$object getName]
@@ -377,6 +378,94 @@ foreach inst $idle {
   }
 }
 puts "Early tap: [llength $early_pins] clock pins, [llength $idle] idle leaf buffers removed"
+
+# ==========================================================================
+# Port buffers
+# ==========================================================================
+
+# Placement buffers only the ports whose outside the constraints leave
+# open, so inputs such as g3_resp[1] met a flop directly, and a clock gate
+# drives each gN_sclk. Every switching port gets a buffer here, after the
+# trees, because buffers put in before them moved the trees by 0.4 to
+# 0.5 ns. Each forwarded clock and its group's nine outputs end in the same
+# cell at the same distance from the edge, so the two stay matched. The
+# buffers and the port nets are kept as they are from here on, so that hold
+# repair puts its delay cells behind a buffer rather than at the port.
+set port_buffer sg13g2_buf_4
+set clock_inputs {clk_core hclk}
+set constant_inputs {test_mode}
+
+proc port_pin_location {name} {
+  lassign [port_centre $name] x y
+  set x [expr {min(max($x, $::core_x0 + 6.0), $::core_x1 - 6.0)}]
+  set y [expr {min(max($y, $::core_y0 + 2.0), $::core_y1 - 6.0)}]
+  list $x $y
+}
+
+set port_buffers {}
+set added 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {$name in $clock_inputs || $name in $constant_inputs} {
+    continue
+  }
+  set group_port [regexp {^g[0-3]_(sclk|stim|stim_oe|se)(\[\d+\])?$} $name]
+
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      lappend port_buffers [[lindex $loads 0] getInst]
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+      -location [port_pin_location $name] -buffer_name port_buffer -net_name port_net]
+    lappend port_buffers [sta::sta_to_db_inst $buffer]
+    incr added
+    continue
+  }
+
+  set driver [$net getFirstOutput]
+  set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  set single [expr {[llength [$net getITerms]] == 1}]
+  if {$driver_inst ne "NULL" && $single && [is_buffer $driver_inst]} {
+    if {$group_port && [[$driver_inst getMaster] getName] ne $port_buffer} {
+      $driver_inst swapMaster [[ord::get_db] findMaster $port_buffer]
+    }
+    lappend port_buffers $driver_inst
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [sta::get_port_pin [get_ports $name]] \
+    -location [port_pin_location $name] -buffer_name port_buffer -net_name port_net]
+  lappend port_buffers [sta::sta_to_db_inst $buffer]
+  incr added
+}
+
+# Group outputs and forwarded clocks one cell from the east edge
+foreach inst $port_buffers {
+  set port [lindex [[[$inst findITerm X] getNet] getBTerms] 0]
+  if {$port ne "" && [regexp {^g[0-3]_(sclk|stim|stim_oe|se)} [$port getName]]} {
+    lassign [port_centre [$port getName]] x y
+    move_to $inst [expr {$core_x1 - 6.0}] $y
+  }
+}
+foreach inst $port_buffers {
+  set_dont_touch [sta::db_inst_to_sta $inst]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_inputs} {
+    $net setDoNotTouch 1
+  }
+}
+puts "Port buffers: [llength $port_buffers] ports buffered, $added buffers added"
+lappend port_cells {*}$port_buffers
 
 global_connect
 

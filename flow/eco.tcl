@@ -6,39 +6,100 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(FLOW_DIR)/modes.tcl
 
+# The timer takes extracted wires only through a SPEF file
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+}
+extract_for_timing
 
 proc worst_ns {side} {
   expr {[sta::worst_slack_cmd $side] * 1e9}
 }
 
-# --------------------------------------------------------------------------
-# Violations left by routing
-# --------------------------------------------------------------------------
+proc report_routed {title} {
+  puts [format "%s: setup %.3f ns, hold %.3f ns, %d capacitance and %d slew violations" $title \
+    [worst_ns max] [worst_ns min] [sta::max_capacitance_violation_count] [sta::max_slew_violation_count]]
+}
 
-set setup_ns [worst_ns max]
-set hold_ns  [worst_ns min]
-puts [format "Routed design: setup %.3f ns, hold %.3f ns over both modes and corners" $setup_ns $hold_ns]
+report_routed "Routed design"
 
 # --------------------------------------------------------------------------
 # Repair round
 # --------------------------------------------------------------------------
 
-# Only the cells that the repair adds or resizes, and the nets on them, are
+# Sign-off extracts the slow corner with the maximum RC rules, about 11%
+# over the nominal rules read here, and global-route estimates read long
+# nets up to 14% low. The load repair therefore runs here, on extracted
+# wires, and keeps 15% of every capacitance limit in hand. Only the cells
+# that it and the timing repair add or resize, and the nets on them, are
 # placed and routed again. The fill goes back in afterwards.
-if {$setup_ns < 0 || $hold_ns < 0} {
-  remove_fillers
-  global_route -start_incremental
-  repair_timing_helper
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+set cap_margin 15
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  puts [format "Repaired design: setup %.3f ns, hold %.3f ns" [worst_ns max] [worst_ns min]]
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin 10
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_for_timing
+report_routed "Repaired design"
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+set failures {}
+
+# The SRAM's Liberty gives its data outputs a load limit of 6.4e-14 in a
+# file whose unit is the picofarad, which no wire can meet, so the pins of
+# the macros are left out of this count.
+with_output_to_variable violators { report_check_types -max_capacitance -violators }
+set over {}
+foreach line [split $violators \n] {
+  if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> pin limit load slack]} {
+    continue
+  }
+  set master [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+  if {![[[ord::get_db] findMaster $master] isBlock]} {
+    lappend over "$pin $load/$limit"
+  }
+}
+if {[llength $over] > 0} {
+  puts "Load limits broken:\n  [join [lsort -unique $over] "\n  "]"
+  lappend failures "[llength [lsort -unique $over]] load limits broken on extracted wires"
+}
+
+# Every switching port keeps the buffer that the clock-tree stage gave it
+set bare {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getName] in {clk_core hclk test_mode}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_antenna* $master]} {
+      lappend bare [$bterm getName]
+      break
+    }
+  }
+}
+if {[llength $bare] > 0} {
+  lappend failures "ports without a buffer: $bare"
+}
+
+if {[llength $failures] > 0} {
+  error [join $failures "; "]
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -21,6 +21,7 @@ set names  {slow slow_1p08V_125C fast fast_1p32V_m40C}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/spef/[dict get $names $corner].spef
+read_spef $views/spef/[dict get $names $corner].spef
 
 # --------------------------------------------------------------------------
 # Timing model

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
-set limit [timing_sessions [info script] {func} 0.5]
+set limit [timing_sessions [info script] {func shift} 0.5]
 
 timing_guard {
     load_session

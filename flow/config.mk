@@ -76,8 +76,10 @@ export SCAN_ENABLE  = test_se
 
 export PLACE_DENSITY = 0.60
 
-# The crossbar's selects stay out of the SRAM pin channels
+# The crossbar's selects stay out of the SRAM pin channels in global
+# placement, and the region goes before legalization
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_regions.tcl
 
 # Chains are stitched by location once the cells have places. No chain
 # ends on the first stage of a synchronizer (first_q of sds_sync2).

@@ -6,8 +6,8 @@
 # into the centre column's lower pin channel, so that all eight banks' read
 # data crowd through its mouths (1,139 nets against about 800 tracks). The
 # selects are kept in the east strip beside the lane registers, as the
-# floorplan intends. The region is inclusive, and cells added later (tree,
-# repair and hold buffers) are free. Wider regions for the groups and the
+# floorplan intends. The region holds for global placement only and is
+# removed before legalization. Wider regions for the groups and the
 # scheduler spread their cells evenly over the whole region and lost 1.3 ns.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

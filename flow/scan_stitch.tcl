@@ -154,7 +154,8 @@ for {set c 0} {$c < $chain_count} {incr c} {
 }
 
 # A chain must not end on the first stage of a synchronizer, whose output
-# the tester would read straight after the capture edge.
+# the tester would read straight after the capture edge, nor on a flop
+# without a reset, which would leave its scan output unknown after reset.
 proc plain_name {object} {
   string map {\\ ""} [$object getName]
 }
@@ -165,7 +166,15 @@ proc tree_name {root} {
 }
 
 proc is_forbidden_tail {inst} {
-  string match $::env(SCAN_NO_TAIL) [$inst getName]
+  if {[string match $::env(SCAN_NO_TAIL) [$inst getName]]} {
+    return 1
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 1
+  }
+  set driver [[$reset getNet] getFirstOutput]
+  expr {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]}
 }
 set fixed {}
 foreach chain $chains {
@@ -326,6 +335,6 @@ if {$longest > 1.05 * $shortest} {
 }
 foreach chain $chains {
   if {[is_forbidden_tail [lindex $chain end]]} {
-    error "chain ends on synchronizer stage [plain_name [lindex $chain end]]"
+    error "chain ends on a synchronizer stage or a flop without reset: [plain_name [lindex $chain end]]"
   }
 }

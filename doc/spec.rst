@@ -293,7 +293,7 @@ item                              ``func``                            ``shift``
 ``clk_core``                      117.5 MHz                           25 MHz
 half, quarter and fabric trees    dividers and ``hclk``               ``clk_core`` through matched taps
 core reset synchronizer           in use                              bypassed
-timed as                          four clocks and forwarded clocks    one clock at 40 ns
+timed as                          four clocks and forwarded clocks    ``clk_core`` at 40 ns, group copies
 ================================  ==================================  ===================================
 
 In shift mode each divided clock mux takes its shift input from the divider
@@ -307,8 +307,14 @@ on the core sinks. Each tree thus keeps its functional latency in shift mode.
 The shift constraints hold ``test_mode`` at 1 and leave ``test_se`` free.
 The timer then checks shift paths and capture paths together at 40 ns. All
 trees trace back to ``clk_core`` in this mode, so capture paths between the
-core and fabric trees get setup and hold checks like any other. The
-functional constraints hold ``test_mode`` and ``test_se`` at 0.
+core and fabric trees get setup and hold checks like any other. The half
+and quarter trees carry undivided copies of ``clk_core`` (``half_clk`` and
+``quarter_clk`` on the mux outputs), and the group ports are timed against
+them as in functional mode. The group trees land about 1.2 ns ahead of the
+mean core arrival, so budgets counted from ``core_clk`` made hold repair
+pad every group output, which moved the outputs 0.73 to 0.86 ns away from
+their forwarded clocks (run r04). The functional constraints hold
+``test_mode`` and ``test_se`` at 0.
 
 7. Crossings
 ============
@@ -550,7 +556,12 @@ ports, the gate and four registers on one and five registers on the other,
 because ten clock pins on one leaf would break the fanout limit. The
 clock-to-output of the gate (0.19 ns at slow, 0.10 ns at fast) is 0.17 and
 0.07 ns shorter than that of the registers, so the outputs follow
-``gN_sclk`` by about that much plus the mismatch of the port wires.
+``gN_sclk`` by about that much plus the mismatch of the port wires. Each
+``gN_sclk`` and each group output leaves through an ``sg13g2_buf_4`` one
+cell from the east edge. These port buffers go in after the trees, since
+buffers added before them moved the trees by 0.4 to 0.5 ns (run r05), and
+they and the port nets are then held, so that no repair puts a cell
+between a group register and its port buffer.
 
 The fabric tree is small (about 90 sinks) and is fed from ``hclk`` through
 the fabric mux.

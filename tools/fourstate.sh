@@ -5,14 +5,6 @@
 
 set -uo pipefail
 
-cd "$(dirname "$0")/.."
-
-DESIGN_JSON=${DESIGN_JSON:-design.json}
-PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-OUT=${FOURSTATE_DIR:-build/fourstate}
-BENCH=tests/fourstate/fourstate_tb.sv
-SEED=${FOURSTATE_SEED:-1}
-
 result() {
   echo "fourstate: $*"
 }
@@ -21,6 +13,52 @@ die() {
   result "FAIL: $*"
   exit 1
 }
+
+# --------------------------------------------------------------------------
+# Arguments
+# --------------------------------------------------------------------------
+
+# --netlist FILE (or FOURSTATE_NETLIST) adds a run of that gate netlist to
+# the RTL run. An argument RTL_FILE=OTHER compiles OTHER in place of that
+# design file, to try the check on a changed unit.
+NETLIST=${FOURSTATE_NETLIST:-}
+SWAPS=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --netlist)
+      [ $# -ge 2 ] && [ -n "$2" ] || die "--netlist needs a file"
+      NETLIST=$2
+      shift 2
+      ;;
+    --netlist=*)
+      NETLIST=${1#--netlist=}
+      [ -n "$NETLIST" ] || die "--netlist needs a file"
+      shift
+      ;;
+    *=*)
+      SWAPS+=("$1")
+      shift
+      ;;
+    *)
+      die "unknown argument $1"
+      ;;
+  esac
+done
+
+NETLIST_NAME=$NETLIST
+if [ -n "$NETLIST" ]; then
+  [ -f "$NETLIST" ] || die "netlist $NETLIST is missing"
+  NETLIST=$(cd "$(dirname "$NETLIST")" && pwd -L)/$(basename "$NETLIST")
+fi
+
+cd "$(dirname "$0")/.."
+
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+OUT=${FOURSTATE_DIR:-build/fourstate}
+BENCH=tests/fourstate/fourstate_tb.sv
+SEED=${FOURSTATE_SEED:-1}
+TIME_LIMIT=${FOURSTATE_TIMEOUT:-900}
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -39,12 +77,10 @@ for file in $KIT_FILES; do
 done
 
 rm -rf "$OUT"
-mkdir -p "$OUT"
+mkdir -p "$OUT/rtl"
 
-# Design files, include folders and defines. An argument RTL_FILE=OTHER
-# compiles OTHER in place of that design file, to try the check on a
-# changed unit.
-python3 - "$DESIGN_JSON" "$OUT/design.f" "$@" <<'EOF' || die "cannot build the file list"
+# Design files, include folders and defines
+python3 - "$DESIGN_JSON" "$OUT/rtl/design.f" "${SWAPS[@]}" <<'EOF' || die "cannot build the file list"
 import json, os, sys
 
 design = json.load(open(sys.argv[1]))
@@ -68,40 +104,108 @@ open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 EOF
 
 {
-  cat "$OUT/design.f"
+  cat "$OUT/rtl/design.f"
   echo "+define+FUNCTIONAL"
   for file in $KIT_FILES; do
     echo "-v $file"
   done
   echo "$BENCH"
-} >"$OUT/files.f"
+} >"$OUT/rtl/files.f"
 
 # --------------------------------------------------------------------------
-# Simulation
+# Gate netlist
 # --------------------------------------------------------------------------
 
-timeout 900 poppy sim -f "$OUT/files.f" --top fourstate_tb --seed "$SEED" --threads 2 \
-  --timescale 1ns/1ps -nospecify >"$OUT/sim.log" 2>&1
-status=$?
+# The netlist is flat, so the divided clocks are taken at the clock mux
+# outputs and the core reset at the reset pin of the half-rate divider
+# register. A copy is simulated, because the layout flow may rewrite the
+# file during the run.
+if [ -n "$NETLIST" ]; then
+  mkdir -p "$OUT/netlist"
+  cp "$NETLIST" "$OUT/netlist/namaka_sds.v" || die "cannot copy $NETLIST"
 
-# --------------------------------------------------------------------------
-# Verdict
-# --------------------------------------------------------------------------
+  python3 - "$OUT/netlist/namaka_sds.v" "$OUT/netlist/fourstate_probes.svh" <<'EOF' || die "cannot find the clock and reset probes in $NETLIST"
+import re, sys
 
-summary=$(grep -m1 -E '^FOURSTATE (PASS|FAIL)' "$OUT/sim.log")
-first_error=$(grep -m1 -E '^fourstate: |ERROR|Error|error:' "$OUT/sim.log")
+text = open(sys.argv[1]).read()
+instances = {}
+for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+    instances.setdefault(name.lstrip("\\"), []).append(cell)
 
-if [ "$status" -eq 124 ]; then
-  die "poppy timed out (log: $OUT/sim.log)"
+def single(pattern, what):
+    found = [name for name in instances if re.fullmatch(pattern, name)]
+    if len(found) != 1:
+        sys.exit("fourstate: %d instances for the %s (%s)" % (len(found), what, pattern))
+    return found[0]
+
+half_mux = single(r"u_clkrst/u_half_mux/u_cell", "half-rate clock mux")
+quarter_mux = single(r"u_clkrst/u_quarter_mux/u_cell", "quarter-rate clock mux")
+divider = single(r"u_clkrst/div_half_q\$\S*", "half-rate divider register")
+
+probes = [
+    ("FOURSTATE_HALF_CLK", half_mux, "X"),
+    ("FOURSTATE_QUARTER_CLK", quarter_mux, "X"),
+    ("FOURSTATE_CORE_RST_N", divider, "RESET_B"),
+]
+with open(sys.argv[2], "w") as handle:
+    for macro, instance, pin in probes:
+        handle.write("`define %-22s dut.\\%s .%s\n" % (macro, instance, pin))
+EOF
+
+  {
+    echo "+define+FUNCTIONAL"
+    echo "+define+FOURSTATE_PROBES"
+    echo "+incdir+$(realpath "$OUT/netlist")"
+    for file in $KIT_FILES; do
+      echo "-v $file"
+    done
+    echo "$(realpath "$OUT/netlist/namaka_sds.v")"
+    echo "$BENCH"
+  } >"$OUT/netlist/files.f"
 fi
-if [ "$status" -ne 0 ]; then
-  die "poppy exited with $status: ${first_error:-${summary:-no result line}} (log: $OUT/sim.log)"
+
+# --------------------------------------------------------------------------
+# Simulation and verdict
+# --------------------------------------------------------------------------
+
+simulate() {
+  local name=$1
+  local folder=$OUT/$1
+  local started=$SECONDS
+  local status summary first_error
+
+  timeout "$TIME_LIMIT" poppy sim -f "$folder/files.f" --top fourstate_tb --seed "$SEED" --threads 2 \
+    --timescale 1ns/1ps -nospecify >"$folder/sim.log" 2>&1
+  status=$?
+
+  summary=$(grep -m1 -E '^FOURSTATE (PASS|FAIL)' "$folder/sim.log")
+  first_error=$(grep -m1 -E '^fourstate: |ERROR|Error|error:' "$folder/sim.log")
+  local took="$((SECONDS - started)) s, log $folder/sim.log"
+
+  if [ "$status" -eq 124 ]; then
+    result "$name FAIL: poppy timed out after $TIME_LIMIT s ($took)"
+    return 1
+  fi
+  if [ "$status" -ne 0 ]; then
+    result "$name FAIL: poppy exited with $status: ${first_error:-${summary:-no result line}} ($took)"
+    grep -E '^fourstate: [0-9]' "$folder/sim.log" | sed "s/^fourstate: /fourstate:   /"
+    return 1
+  fi
+  case "$summary" in
+    "FOURSTATE PASS"*)
+      result "$name PASS: ${summary#FOURSTATE PASS } ($took)"
+      ;;
+    *)
+      result "$name FAIL: ${first_error:-${summary:-no result line}} ($took)"
+      return 1
+      ;;
+  esac
+}
+
+status=0
+simulate rtl || status=1
+if [ -n "$NETLIST" ]; then
+  simulate netlist || status=1
+  result "netlist $NETLIST_NAME"
 fi
-case "$summary" in
-  "FOURSTATE PASS"*)
-    result "PASS: ${summary#FOURSTATE PASS }"
-    ;;
-  *)
-    die "${first_error:-${summary:-no result line}} (log: $OUT/sim.log)"
-    ;;
-esac
+exit $status

@@ -118,7 +118,7 @@ include tools/tools.mk
 # by every stage.
 PLACE_SCRIPTS := flow/config.mk flow/clock_cells.tcl flow/floorplan.tcl flow/tracks.tcl \
                  flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/scan_swap.tcl \
-                 flow/pdn.tcl flow/regions.tcl flow/scan_stitch.tcl flow/check_place.tcl \
+                 flow/pdn.tcl flow/regions.tcl flow/release_regions.tcl flow/scan_stitch.tcl flow/check_place.tcl \
                  flow/check_constraints.tcl
 CTS_SCRIPTS   := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/modes.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/global_route.tcl flow/antenna.tcl
@@ -222,7 +222,9 @@ signoff:
 	    openroad -no_init -no_splash -exit scripts/timing/$$script.tcl || status=1; \
 	done; \
 	python3 scripts/scan/run_flush.py $(FINAL_NETLIST) || status=1; \
-	tools/fourstate.sh || status=1; \
+	tests/scan/broken_copies.sh $(FINAL_NETLIST) || status=1; \
+	tools/fourstate.sh --netlist $(FINAL_NETLIST) || status=1; \
+	tests/fourstate/bad_reset.sh $(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 

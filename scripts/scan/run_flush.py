@@ -12,6 +12,7 @@ import signal
 import subprocess
 import sys
 import time
+import traceback
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BENCH_DIR = os.path.join(PROJECT, "tests", "scan")
@@ -26,7 +27,6 @@ BALANCE = 0.05
 THREADS = 4
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
 # Chains that the broken copies change, away from the chain ends
 CUT_CHAIN = 2
@@ -43,61 +43,255 @@ def result(status, text):
     print("scan flush: %s %s (%.0f s)" % (status, text, time.monotonic() - START))
 
 
+def line_of(text, position):
+    return text.count("\n", 0, position) + 1
+
+
+# --------------------------------------------------------------------------
+# Liberty
+# --------------------------------------------------------------------------
+
+LIBERTY_TOKEN = re.compile(r"""
+    \s*(?:
+      (?P<group>\w+)\s*\((?P<group_args>[^)]*)\)\s*\{
+    | (?P<complex>\w+)\s*\((?P<complex_args>(?:"[^"]*"|[^;"])*?)\)\s*;?
+    | (?P<simple>\w+)\s*:\s*(?P<value>"[^"]*"|[^;\n"]*?)[ \t]*(?:;|(?=\n)|$)
+    | (?P<close>\})
+    )""", re.X | re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args.strip().strip('"')
+        self.attrs = {}
+        self.children = []
+
+    def groups(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+
+def parse_liberty(path):
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group().count("\n"), text, flags=re.S)
+    text = re.sub(r"\\\n", " \n", text)
+
+    root = Group("root", "")
+    stack = [root]
+    position = 0
+    end = len(text.rstrip())
+    while position < end:
+        token = LIBERTY_TOKEN.match(text, position)
+        if not token:
+            raise FlushError("cannot read %s at line %d" % (path, line_of(text, position)))
+        if token.group("group"):
+            group = Group(token.group("group"), token.group("group_args"))
+            stack[-1].children.append(group)
+            stack.append(group)
+        elif token.group("close"):
+            if len(stack) == 1:
+                raise FlushError("unbalanced brace in %s at line %d" % (path, line_of(text, position)))
+            stack.pop()
+        elif token.group("simple"):
+            stack[-1].attrs[token.group("simple")] = token.group("value").strip('"')
+        position = token.end()
+    if len(stack) != 1:
+        raise FlushError("%s ends inside a group" % path)
+    libraries = root.groups("library")
+    if len(libraries) != 1:
+        raise FlushError("%s holds %d libraries" % (path, len(libraries)))
+    return libraries[0]
+
+
+class LibraryCell:
+    def __init__(self, group):
+        self.name = group.args
+        self.inputs = []
+        self.outputs = {}
+        self.three_state = set()
+        self.scan_in = None
+        self.scan_outputs = {}
+        self.state = None
+        self.data_in = None
+        self.clear = None
+        for pin in group.groups("pin") + group.groups("bus"):
+            direction = pin.attrs.get("direction", "").strip('"')
+            if direction == "input":
+                self.inputs.append(pin.args)
+            elif direction == "output":
+                self.outputs[pin.args] = pin.attrs.get("function")
+                if "three_state" in pin.attrs:
+                    self.three_state.add(pin.args)
+        for kind in ("ff", "latch", "statetable"):
+            if group.groups(kind):
+                self.state = kind
+                storage = group.groups(kind)[0]
+                self.data_in = storage.attrs.get("data_in")
+                self.clear = storage.attrs.get("clear")
+        for test_cell in group.groups("test_cell"):
+            for pin in test_cell.groups("pin"):
+                signal_type = pin.attrs.get("signal_type")
+                if signal_type == "test_scan_in":
+                    self.scan_in = pin.args
+                elif signal_type == "test_scan_out":
+                    self.scan_outputs[pin.args] = False
+                elif signal_type == "test_scan_out_inverted":
+                    self.scan_outputs[pin.args] = True
+
+    # A single-input cell whose output is its input or its complement
+    def pass_through(self, pin):
+        if self.state or len(self.inputs) != 1 or pin in self.three_state:
+            return None
+        function = bare(self.outputs.get(pin))
+        source = self.inputs[0]
+        if function == source:
+            return False
+        if function in ("!" + source, source + "'"):
+            return True
+        return None
+
+
+def bare(expression):
+    if expression is None:
+        return None
+    expression = expression.replace(" ", "")
+    while True:
+        match = re.fullmatch(r"(!?)\((\w+)\)('?)", expression)
+        if not match:
+            return expression
+        expression = match.group(1) + match.group(2) + match.group(3)
+
+
+def read_cells(paths):
+    cells = {}
+    for path in paths:
+        for group in parse_liberty(path).groups("cell"):
+            cells[group.args] = LibraryCell(group)
+    return cells
+
+
 # --------------------------------------------------------------------------
 # Netlist
 # --------------------------------------------------------------------------
 
 STATEMENT = re.compile(r"(?:\\\S*\s|[^;\\])*;")
-INSTANCE = re.compile(r"\s*(\S+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*;\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()]*?)\s*\)")
-ASSIGN = re.compile(r"\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*;\s*$", re.S)
-KEYWORDS = ("input", "output", "inout", "wire", "reg", "supply0", "supply1")
+INSTANCE = re.compile(r"\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
+CONNECTION = re.compile(r"\s*\.(\w+)\s*\(\s*(?:\{(?P<bus>[^{}]*)\}|(?P<net>\\\S+|[^()\s,{}]+))?\s*\)\s*(?:,|$)")
+ASSIGN = re.compile(r"\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;\s*$", re.S)
+DECLARATION = re.compile(r"\s*(input|output|inout|wire|reg|supply0|supply1|tri)\b\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*);\s*$", re.S)
+NET = re.compile(r"\\\S+|[^\s,{}]+")
+
+
+def net_name(text):
+    if text.startswith("\\") and re.fullmatch(r"[A-Za-z_][\w$]*", text[1:]):
+        return text[1:]
+    return text
 
 
 class Instance:
-    def __init__(self, cell, name, pins, span):
+    def __init__(self, cell, name, pins, raw, span):
         self.cell = cell
         self.name = name
         self.pins = pins
+        self.raw = raw
         self.span = span
 
 
-def read_netlist(text):
+class Netlist:
+    def __init__(self):
+        self.instances = []
+        self.drivers = {}
+        self.inputs = set()
+
+
+def read_netlist(text, cells):
     header = re.search(r"^\s*module\s+%s\b" % TOP, text, re.M)
     if not header:
         raise FlushError("no module %s in the netlist" % TOP)
     end = text.find("endmodule", header.end())
     if end < 0:
         raise FlushError("module %s has no endmodule" % TOP)
+    others = re.findall(r"^\s*module\s+(\S+)", text, re.M)
+    if others != [TOP]:
+        raise FlushError("the netlist holds modules %s, not %s alone" % (" ".join(others), TOP))
 
-    instances = []
-    drivers = {}
+    netlist = Netlist()
     body_start = text.find(";", header.end()) + 1
+    position = body_start
     for match in STATEMENT.finditer(text, body_start, end):
-        statement = match.group()
-        lines = [line for line in statement.splitlines() if not line.strip().startswith("//")]
+        if text[position:match.start()].strip():
+            raise FlushError("cannot read the netlist at line %d" % line_of(text, position))
+        position = match.end()
+        lines = [line for line in match.group().splitlines() if not line.strip().startswith("//")]
         statement = "\n".join(lines)
         words = statement.split(None, 1)
-        if not words or words[0] in KEYWORDS:
+        if not words or words[0] == ";":
             continue
+
+        declaration = DECLARATION.match(statement)
+        if declaration:
+            if declaration.group(1) == "input":
+                for name in declaration.group(5).split(","):
+                    name = net_name(name.strip())
+                    if declaration.group(2):
+                        high, low = int(declaration.group(3)), int(declaration.group(4))
+                        for bit in range(min(high, low), max(high, low) + 1):
+                            netlist.inputs.add("%s[%d]" % (name, bit))
+                    else:
+                        netlist.inputs.add(name)
+            continue
+
         if words[0] == "assign":
             assign = ASSIGN.match(statement)
-            if assign:
-                drivers[assign.group(1)] = ("assign", assign.group(2))
+            if not assign:
+                raise FlushError("cannot read the assignment at line %d" % line_of(text, match.start()))
+            target = net_name(assign.group(1))
+            if target in netlist.drivers:
+                netlist.drivers[target] = ("multiple", None, None)
+            else:
+                netlist.drivers[target] = ("assign", net_name(assign.group(2)), None)
             continue
+
         found = INSTANCE.match(statement)
         if not found:
-            continue
+            raise FlushError("cannot read the statement at line %d" % line_of(text, match.start()))
+        cell = cells.get(found.group(1))
+        if cell is None:
+            raise FlushError("cell %s of %s at line %d is in no Liberty file"
+                             % (found.group(1), found.group(2), line_of(text, match.start())))
         pins = {}
-        for pin in PIN.finditer(found.group(3)):
-            if "{" not in pin.group(2):
-                pins[pin.group(1)] = pin.group(2).strip()
-        instance = Instance(found.group(1), found.group(2), pins, match.span())
-        instances.append(instance)
+        raw = {}
+        connections = found.group(3)
+        offset = 0
+        while offset < len(connections.rstrip()):
+            pin = CONNECTION.match(connections, offset)
+            if not pin:
+                raise FlushError("cannot read the pins of %s at line %d"
+                                 % (found.group(2), line_of(text, match.start())))
+            offset = pin.end()
+            if pin.group("bus") is not None:
+                pins[pin.group(1)] = [net_name(net) for net in NET.findall(pin.group("bus"))]
+            elif pin.group("net") is not None:
+                pins[pin.group(1)] = net_name(pin.group("net"))
+                raw[pin.group(1)] = pin.group("net")
+        instance = Instance(found.group(1), found.group(2), pins, raw, match.span())
+        netlist.instances.append(instance)
+
         for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                drivers[net] = ("cell", instance)
-    return instances, drivers
+            if pin not in cell.outputs:
+                continue
+            bits = [(net, pin)] if isinstance(net, str) else [
+                (bit_net, "%s[%d]" % (pin, len(net) - 1 - index)) for index, bit_net in enumerate(net)]
+            for bit_net, bit_pin in bits:
+                if bit_net in netlist.drivers:
+                    netlist.drivers[bit_net] = ("multiple", None, None)
+                else:
+                    netlist.drivers[bit_net] = ("cell", instance, bit_pin)
+
+    if text[position:end].strip():
+        raise FlushError("cannot read the netlist at line %d" % line_of(text, position))
+    return netlist
 
 
 # --------------------------------------------------------------------------
@@ -108,13 +302,27 @@ class Chain:
     def __init__(self, index):
         self.index = index
         self.flops = []
-        self.lockups = 0
+        self.lockups = []
+        self.passes = {}
         self.inverted = False
         self.start = None
         self.error = None
 
 
-def trace_chain(index, drivers):
+def constant(net, netlist, cells):
+    if re.fullmatch(r"1'[bB]1", net):
+        return "1"
+    if re.fullmatch(r"1'[bB]0", net):
+        return "0"
+    driver = netlist.drivers.get(net)
+    if driver and driver[0] == "cell":
+        function = bare(cells[driver[1].cell].outputs.get(driver[2]))
+        if function in ("0", "1") and not cells[driver[1].cell].inputs:
+            return function
+    return None
+
+
+def trace_chain(index, netlist, cells):
     chain = Chain(index)
     net = "%s[%d]" % (SCAN_OUT, index)
     seen = set()
@@ -128,56 +336,104 @@ def trace_chain(index, drivers):
         if re.fullmatch(r"\d*'[bBhHdD]\w+", net):
             chain.error = "is tied to %s" % net
             break
-        driver = drivers.get(net)
+        if net in netlist.inputs:
+            chain.error = "starts at input %s" % net
+            break
+        driver = netlist.drivers.get(net)
         if driver is None:
             chain.error = "%s has no driver" % net
+            break
+        if driver[0] == "multiple":
+            chain.error = "%s has more than one driver" % net
             break
         if driver[0] == "assign":
             net = driver[1]
             continue
-        instance = driver[1]
+
+        kind, instance, pin = driver
         if instance.name in seen:
-            chain.error = "loops at %s" % instance.name
+            chain.error = "loops at %s" % instance.name.strip()
             break
         seen.add(instance.name)
-        cell = instance.cell
-        if cell.startswith("sg13g2_sdf"):
+        cell = cells[instance.cell]
+        where = "%s %s pin %s" % (instance.cell, instance.name.strip(), pin)
+        inverting = cell.pass_through(pin)
+
+        if cell.state == "ff" and cell.scan_in and pin in cell.scan_outputs:
             chain.flops.append(instance)
-            net = instance.pins.get("SCD", "")
-        elif cell.startswith("sg13g2_dllrq"):
-            chain.lockups += 1
-            net = instance.pins.get("D", "")
-        elif cell.startswith("sg13g2_buf"):
-            net = instance.pins.get("A", "")
-        elif cell.startswith("sg13g2_inv"):
-            chain.inverted = not chain.inverted
-            net = instance.pins.get("A", "")
+            chain.inverted ^= cell.scan_outputs[pin]
+            source = cell.scan_in
+        elif cell.state == "latch" and cell.data_in in cell.inputs and bare(cell.outputs.get(pin)) in ("IQ", "IQN"):
+            chain.lockups.append(instance)
+            chain.inverted ^= bare(cell.outputs[pin]) == "IQN"
+            source = cell.data_in
+        elif inverting is not None:
+            chain.passes[instance.cell] = chain.passes.get(instance.cell, 0) + 1
+            chain.inverted ^= inverting
+            source = cell.inputs[0]
+        elif bare(cell.outputs.get(pin)) in ("0", "1"):
+            chain.error = "is tied to %s by %s" % (bare(cell.outputs[pin]), where)
+            break
         else:
-            chain.error = "runs into %s %s" % (cell, instance.name.strip())
+            chain.error = "runs into %s" % where
+            break
+
+        net = instance.pins.get(source)
+        if not isinstance(net, str):
+            chain.error = "%s of %s is not connected" % (source, instance.name.strip())
             break
     chain.flops.reverse()
+    chain.lockups.reverse()
     return chain
 
 
-def trace_chains(drivers):
-    return [trace_chain(index, drivers) for index in range(CHAINS)]
+def trace_chains(netlist, cells):
+    return [trace_chain(index, netlist, cells) for index in range(CHAINS)]
+
+
+# Every register must sit on a chain, and a lockup latch must never clear.
+def coverage_problems(chains, netlist, cells):
+    problems = []
+    on_chains = {id(flop) for chain in chains for flop in chain.flops}
+    off_chain = []
+    no_scan = []
+    for instance in netlist.instances:
+        cell = cells[instance.cell]
+        if cell.state != "ff":
+            continue
+        if not cell.scan_in:
+            no_scan.append(instance)
+        elif id(instance) not in on_chains:
+            off_chain.append(instance)
+    for group, text in ((no_scan, "registers without scan"), (off_chain, "scan registers on no chain")):
+        if group:
+            names = ", ".join(instance.name.strip() for instance in group[:3])
+            problems.append("%d %s (%s%s)" % (len(group), text, names, ", ..." if len(group) > 3 else ""))
+
+    for chain in chains:
+        for latch in chain.lockups:
+            clear = re.fullmatch(r"!(\w+)", bare(cells[latch.cell].clear) or "")
+            if clear and constant(latch.pins.get(clear.group(1), ""), netlist, cells) != "1":
+                problems.append("lockup latch %s has %s on %s, not tied high"
+                                % (latch.name.strip(), clear.group(1), latch.pins.get(clear.group(1))))
+    return problems
 
 
 # --------------------------------------------------------------------------
 # Broken copies
 # --------------------------------------------------------------------------
 
-def replace_scan_input(text, instance, new_net):
+def replace_scan_input(text, instance, pin, new_net):
     start, end = instance.span
     statement = text[start:end]
-    pattern = re.compile(r"\.SCD\s*\(\s*%s\s*\)" % re.escape(instance.pins["SCD"]))
-    changed, count = pattern.subn(lambda match: ".SCD(%s)" % new_net, statement, count=1)
+    pattern = re.compile(r"\.%s\s*\(\s*%s\s*\)" % (pin, re.escape(instance.raw[pin])))
+    changed, count = pattern.subn(lambda match: ".%s(%s)" % (pin, new_net), statement, count=1)
     if count != 1:
         raise FlushError("cannot find the scan input of %s" % instance.name)
     return changed
 
 
-def break_netlist(text, chains, mode):
+def break_netlist(text, chains, cells, mode):
     edits = []
     if mode == "cut":
         chain = chains[CUT_CHAIN]
@@ -192,8 +448,8 @@ def break_netlist(text, chains, mode):
             raise FlushError("chains %d and %d must trace before a swap" % SWAP_CHAINS)
         flop_a = first.flops[len(first.flops) // 2]
         flop_b = second.flops[len(second.flops) // 3]
-        edits.append((flop_a, flop_b.pins["SCD"]))
-        edits.append((flop_b, flop_a.pins["SCD"]))
+        edits.append((flop_a, flop_b.raw[cells[flop_b.cell].scan_in]))
+        edits.append((flop_b, flop_a.raw[cells[flop_a.cell].scan_in]))
         print("broken copy: scan inputs of %s (chain %d) and %s (chain %d) swapped"
               % (flop_a.name.strip(), SWAP_CHAINS[0], flop_b.name.strip(), SWAP_CHAINS[1]))
 
@@ -203,7 +459,8 @@ def break_netlist(text, chains, mode):
     for flop, net in sorted(edits, key=lambda edit: edit[0].span[0]):
         start, end = flop.span
         pieces.append(text[position:start])
-        pieces.append(replace_scan_input(text, flop, net if net.endswith(" ") else net + " "))
+        pieces.append(replace_scan_input(text, flop, cells[flop.cell].scan_in,
+                                         net if net.endswith(" ") else net + " "))
         position = end
     pieces.append(text[position:])
     return "".join(pieces)
@@ -214,15 +471,16 @@ def break_netlist(text, chains, mode):
 # --------------------------------------------------------------------------
 
 def kit_files(pdk_root):
-    stdcell_lib = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lib",
-                               "sg13g2_stdcell_typ_1p20V_25C.lib")
-    sram_dir = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    kit = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref")
+    stdcell_lib = os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+    sram_lib = os.path.join(kit, "sg13g2_sram", "lib", SRAM + "_typ_1p20V_25C.lib")
+    sram_dir = os.path.join(kit, "sg13g2_sram", "verilog")
     sram_models = [os.path.join(sram_dir, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                    os.path.join(sram_dir, SRAM + ".v")]
-    for path in [stdcell_lib] + sram_models:
+    for path in [stdcell_lib, sram_lib] + sram_models:
         if not os.path.isfile(path):
             raise FlushError("kit file %s is missing" % path)
-    return stdcell_lib, sram_models
+    return stdcell_lib, sram_lib, sram_models
 
 
 def run(command, log_path, deadline, cwd=None):
@@ -325,7 +583,8 @@ def main():
     if not os.path.isfile(options.netlist):
         raise FlushError("netlist %s is missing" % options.netlist)
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
-    stdcell_lib, sram_models = kit_files(pdk_root)
+    stdcell_lib, sram_lib, sram_models = kit_files(pdk_root)
+    cells = read_cells([stdcell_lib, sram_lib])
 
     work = os.path.abspath(options.work)
     if options.broken:
@@ -335,30 +594,33 @@ def main():
     # Netlist copy, broken on request
     with open(options.netlist) as handle:
         text = handle.read()
-    instances, drivers = read_netlist(text)
+    netlist = read_netlist(text, cells)
     if options.broken:
-        text = break_netlist(text, trace_chains(drivers), options.broken)
-        instances, drivers = read_netlist(text)
-    netlist = os.path.join(work, "netlist.v")
-    with open(netlist, "w") as handle:
+        text = break_netlist(text, trace_chains(netlist, cells), cells, options.broken)
+        netlist = read_netlist(text, cells)
+    netlist_copy = os.path.join(work, "netlist.v")
+    with open(netlist_copy, "w") as handle:
         handle.write(text)
 
     # Chains as the netlist wires them
-    chains = trace_chains(drivers)
+    chains = trace_chains(netlist, cells)
     problems = []
     for chain in chains:
         if chain.inverted:
             chain.error = (chain.error + ", " if chain.error else "") + "inverts"
         if chain.error:
             problems.append("chain %d %s" % (chain.index, chain.error))
-        print("netlist chain %d: %d flops, %d lockup latches%s"
-              % (chain.index, len(chain.flops), chain.lockups,
+        passed = ", ".join("%s %d" % (cell[len("sg13g2_"):] if cell.startswith("sg13g2_") else cell, count)
+                           for cell, count in sorted(chain.passes.items()))
+        print("netlist chain %d: %d flops, %d lockup latches, through %s%s"
+              % (chain.index, len(chain.flops), len(chain.lockups), passed or "no other cells",
                  ", " + chain.error if chain.error else ""))
+    problems += coverage_problems(chains, netlist, cells)
 
     # Model
     models = make_cell_models(stdcell_lib, work, deadline)
-    check_models(instances, models)
-    binary = build_model([BENCH, CLOCK_GATE_MODEL, models] + sram_models + [netlist], work, deadline)
+    check_models(netlist.instances, models)
+    binary = build_model([BENCH, CLOCK_GATE_MODEL, models] + sram_models + [netlist_copy], work, deadline)
 
     # Simulation
     traced = [len(chain.flops) if not chain.error else 0 for chain in chains]
@@ -392,7 +654,7 @@ def main():
     if options.broken:
         source = "%s with a %s" % (source, "cut chain" if options.broken == "cut" else "swap")
     summary = "lengths %s, %d lockup latches, spread %s, netlist %s" % (
-        " ".join(str(length) for length in lengths), sum(chain.lockups for chain in chains),
+        " ".join(str(length) for length in lengths), sum(len(chain.lockups) for chain in chains),
         spread, source)
     if problems:
         result("FAIL", "%s; %s" % ("; ".join(problems), summary))
@@ -409,4 +671,8 @@ if __name__ == "__main__":
         sys.exit(1)
     except KeyboardInterrupt:
         result("FAIL", "interrupted")
+        sys.exit(1)
+    except Exception:
+        traceback.print_exc()
+        result("FAIL", "the script crashed")
         sys.exit(1)

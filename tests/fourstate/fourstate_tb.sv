@@ -127,16 +127,25 @@ module fourstate_tb;
     if ($isunknown({g1_se, g1_sclk, g1_stim_oe})) names = {names, " g1_se/sclk/stim_oe"};
     if ($isunknown({g2_se, g2_sclk, g2_stim_oe})) names = {names, " g2_se/sclk/stim_oe"};
     if ($isunknown({g3_se, g3_sclk, g3_stim_oe})) names = {names, " g3_se/sclk/stim_oe"};
-    if ($isunknown(test_so)) names = {names, " test_so"};
+    for (int c = 0; c < 8; c++) begin
+      if ($isunknown(test_so[c])) names = {names, $sformatf(" test_so[%0d]", c)};
+    end
     return names;
   endfunction
 
-  // A value is judged 1 ps after it changes, so that only a settled X counts
+  // A value is judged 1 ps after it changes, so that only a settled X counts.
+  // An unknown output counts again only when the set of unknown outputs
+  // changes, so that one stuck output does not hide the others.
+  string unknown_before;
+
   task automatic judge_controls();
+    string names;
     #0.001;
-    if (checks_on && $isunknown(controls)) begin
-      fail({"unknown control output:", unknown_names()});
+    names = checks_on ? unknown_names() : "";
+    if (names != "" && names != unknown_before) begin
+      fail({"unknown control output:", names});
     end
+    unknown_before = names;
   endtask
 
   always @(controls or checks_on) begin
@@ -149,13 +158,23 @@ module fourstate_tb;
   // Divided clocks
   // --------------------------------------------------------------------------
 
+  // A gate netlist is flat, so its run names the clock mux outputs and the
+  // reset pin of a divider register in fourstate_probes.svh.
+`ifdef FOURSTATE_PROBES
+  `include "fourstate_probes.svh"
+`else
+  `define FOURSTATE_HALF_CLK    dut.u_clkrst.half_clk
+  `define FOURSTATE_QUARTER_CLK dut.u_clkrst.quarter_clk
+  `define FOURSTATE_CORE_RST_N  dut.u_clkrst.core_rst_n
+`endif
+
   logic half_clk;
   logic quarter_clk;
   logic core_rst_n;
 
-  assign half_clk    = dut.u_clkrst.half_clk;
-  assign quarter_clk = dut.u_clkrst.quarter_clk;
-  assign core_rst_n  = dut.u_clkrst.core_rst_n;
+  assign half_clk    = `FOURSTATE_HALF_CLK;
+  assign quarter_clk = `FOURSTATE_QUARTER_CLK;
+  assign core_rst_n  = `FOURSTATE_CORE_RST_N;
 
   realtime half_rise_time;
   realtime quarter_rise_time;
@@ -175,7 +194,7 @@ module fourstate_tb;
     end
   endtask
 
-  always @(half_clk or quarter_clk or core_rst_n) begin
+  always @(half_clk or quarter_clk or core_rst_n or checks_on) begin
     fork
       judge_clocks();
     join_none

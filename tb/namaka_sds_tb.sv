@@ -559,8 +559,8 @@ module namaka_sds_tb;
     origin = group_origin(g);
     if (core_edge >= origin && (core_edge - origin) % group_period(g) == 0) return;
     if (!phase_reported) begin
-      fail($sformatf("group %0d: sclk rose at core edge %0d, divided edges expected from edge %0d (reset released before edge %0d)",
-                     g, core_edge - release_edge, origin - release_edge, 0));
+      fail($sformatf("group %0d: sclk rose at core edge %0d after the reset release, divided edges expected from edge %0d",
+                     g, core_edge - release_edge, origin - release_edge));
       phase_reported = 1'b1;
     end
     // Follow the observed phase from here on, keeping quarter edges on half edges
@@ -629,7 +629,7 @@ module namaka_sds_tb;
   int          last_bank = 0;
   bit          batch_open = 1'b0;
 
-  // Request hand-shake
+  // Request handshake
   bit          request_held = 1'b0;
   logic [4:0]  held_pin = '0;
   logic [11:0] held_addr = '0;
@@ -957,6 +957,19 @@ module namaka_sds_tb;
 
   assign hready = dp_other ? other_ready : (dp_sel ? hreadyout : 1'b1);
 
+  // Slave outputs move only on rising edges of the bus clock
+  realtime hclk_rise_time = 0.0;
+  bit      ahb_edge_reported = 1'b0;
+
+  always @(posedge hclk) hclk_rise_time = $realtime;
+
+  always @(hreadyout or hresp or hrdata) begin
+    if (checks_on && hresetn && !ahb_edge_reported && $realtime != hclk_rise_time) begin
+      fail("hreadyout, hresp or hrdata changed away from a rising bus clock edge");
+      ahb_edge_reported = 1'b1;
+    end
+  end
+
   always @(posedge hclk) begin
     if (!hresetn) begin
       fabric_reset_edges++;
@@ -1136,6 +1149,14 @@ module namaka_sds_tb;
 
   task automatic release_core_reset();
     to_core_middle();
+    end_core_reset();
+  endtask
+
+  // Released at least 0.5 ns away from every rising core edge, for the same race
+  task automatic end_core_reset();
+    real phase;
+    phase = $realtime - core_rise_time;
+    if (phase < 0.5 || phase > period_ns - 0.5) #1.0;
     rst_core_n     = 1'b1;
     release_edge   = core_edge + 1;
     origin_half    = release_edge + 2;
@@ -1974,6 +1995,53 @@ module namaka_sds_tb;
     for (int g = 0; g < GROUPS; g++) if (runs[g] != null) fail("group armed across a core reset");
   endtask
 
+  // Called at a rising bus edge. The write takes its address phase at the
+  // next rising edge, and the core reset runs from assert_ns to release_ns
+  // after the call. The core side cannot be ready again before that address
+  // phase, so the write must be answered ERROR and change nothing.
+  task automatic write_in_core_reset(logic [11:0] addr, logic [31:0] value, real assert_ns, real release_ns);
+    ahb_result_t r;
+    realtime     start;
+
+    start = $realtime;
+    fork
+      ahb_at_edge(1'b1, {20'h0, addr}, value, 3'd2, HTRANS_NONSEQ, r);
+      begin
+        #(assert_ns);
+        assert_core_reset();
+        if (start + release_ns > $realtime) #(start + release_ns - $realtime);
+        end_core_reset();
+      end
+    join
+    if (!r.error) fail($sformatf("write to %h issued in a core reset answered OKAY", addr));
+    wait_ahb_ready();
+    expect_reg(addr, 32'h0, $sformatf("written in a core reset %0.1f to %0.1f ns after the bus edge before it,",
+                                      assert_ns, release_ns));
+  endtask
+
+  // Time of the first rising core edge at or after a given time
+  function automatic realtime core_edge_after(realtime t);
+    longint edges;
+    edges = longint'($ceil((t - core_rise_time) / period_ns));
+    return core_rise_time + real'(edges) * period_ns;
+  endfunction
+
+  // The bridge raises its request one bus cycle after the address phase.
+  // The reset ends so that the request rises between the last core edge
+  // inside the reset and the first one after it, each at least 1 ns away.
+  task automatic write_at_reset_release(logic [11:0] addr, logic [31:0] value);
+    realtime request;
+    realtime first_free;
+
+    do begin
+      @(posedge hclk);
+      request    = $realtime + 2.0 * HCLK_NS;
+      first_free = core_edge_after(request + 1.0);
+    end while (first_free > request + period_ns - 1.0);
+    note($sformatf("core reset ending as a write to %h crosses to the core clock", addr));
+    write_in_core_reset(addr, value, 5.0, first_free - $realtime - 2.3 * period_ns);
+  endtask
+
   task automatic test_core_reset();
     ahb_result_t r;
     ahb_result_t first;
@@ -2038,8 +2106,35 @@ module namaka_sds_tb;
       if (i % 4 == 0) check_config_regs();
     end
 
+    // Short resets asserted just before the address phase of a write
+    for (int i = 0; i < 2; i++) begin
+      start_traffic(1);
+      wait_core(rand_range(150, 400));
+      write_at_reset_release(addr_chain_len(1, 2 + i), 32'h0000_C0DE ^ i);
+      check_after_core_reset();
+    end
+
     start_traffic(2);
     final_checks();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: writes issued inside short core resets
+  // ------------------------------------------------------------------------
+  task automatic test_reset_access();
+    real assert_ns;
+    real release_ns;
+
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        assert_ns  = 1.0 + 4.0 * real'(i);
+        release_ns = assert_ns + 1.3 + 3.0 * real'(j);
+        wait_core(50);
+        @(posedge hclk);
+        write_in_core_reset(addr_shift_len(2), 32'h0000_0A00 + 16 * i + j, assert_ns, release_ns);
+      end
+    end
+    check_after_core_reset();
   endtask
 
   // ------------------------------------------------------------------------
@@ -2320,6 +2415,7 @@ module namaka_sds_tb;
       "fill_order":   test_fill_order();
       "reset_fills":  test_reset_fills();
       "core_reset":   test_core_reset();
+      "reset_access": test_reset_access();
       "fabric_reset": test_fabric_reset();
       "coincidence":  test_coincidence();
       "workload":     test_workload();

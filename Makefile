@@ -228,6 +228,14 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
+# Layout and cell-density pictures of the routed block for runs/
+.PHONY: pictures
+pictures: gds
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PROJECT)/runs/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	python3 scripts/density_map.py $(FINAL_DEF) runs/density.png --scale 4 \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+
 # --------------------------------------------------------------------------
 # Checks of the placed design
 # --------------------------------------------------------------------------

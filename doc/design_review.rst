@@ -239,3 +239,40 @@ budget arithmetic, the outline arithmetic, the reset release to the divided
 registers, the six-cycle read path, the crossbar cycle at the real wire
 length, the IR estimate, and the recovery of the four-phase handshake from a
 fabric reset.
+
+5. Findings after RTL freeze
+============================
+
+The following table lists faults that the testbench found in the frozen
+RTL. Each stays open until its test passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V-1
+     - A short core reset (1.3 to 16.3 ns) lands 7 to 19 ns before a
+       write's address phase. The fabric side still sees the core side
+       ready through ``u_ready_sync``, takes the write and raises its
+       request. The core side comes out of reset, sees the request low,
+       arms, and performs the write. The fabric side then sees the ready
+       level fall, drops the request and answers ERROR. The write has
+       taken effect although the Interface Specification, section 5.3,
+       has an access answered ERROR do nothing (16 of 40 points of the
+       sweep).
+     - medium
+     - Open. The fabric side decides ERROR from a ready level that lags
+       the core reset by two ``hclk`` edges. The intended fix lets the core
+       side decide: once the request is raised, the fabric side answers
+       only from an acknowledge or a reject level sent back by the core,
+       and the core rejects a request that it finds high when it leaves
+       reset. This changes the bridge and its crossings and needs the
+       review of section 3.
+     - ``+test=reset_access``
+     - fails on the RTL

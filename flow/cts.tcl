@@ -447,12 +447,26 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 
-# Group outputs and forwarded clocks one cell from the east edge
+# Group outputs and forwarded clocks one cell from the east edge. The nets
+# from each group register to its port buffer, through any repeaters, are
+# held too. Hold repair otherwise pads them by its margin (three buf_1 on
+# g2_stim[1], a delay cell between the inverters behind g2_se), because the
+# output registers sit a little ahead of their tree's mean arrival.
 foreach inst $port_buffers {
   set port [lindex [[[$inst findITerm X] getNet] getBTerms] 0]
-  if {$port ne "" && [regexp {^g[0-3]_(sclk|stim|stim_oe|se)} [$port getName]]} {
-    lassign [port_centre [$port getName]] x y
-    move_to $inst [expr {$core_x1 - 6.0}] $y
+  if {$port eq "" || ![regexp {^g[0-3]_(sclk|stim|stim_oe|se)} [$port getName]]} {
+    continue
+  }
+  lassign [port_centre [$port getName]] x y
+  move_to $inst [expr {$core_x1 - 6.0}] $y
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    $net setDoNotTouch 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
 }
 foreach inst $port_buffers {

@@ -27,7 +27,7 @@ proc report_routed {title} {
 report_routed "Routed design"
 
 # --------------------------------------------------------------------------
-# Repair round
+# Repair rounds
 # --------------------------------------------------------------------------
 
 # Sign-off extracts the slow corner with the maximum RC rules, about 11%
@@ -38,24 +38,62 @@ report_routed "Routed design"
 # placed and routed again. The fill goes back in afterwards.
 set cap_margin 15
 
-remove_fillers
-global_route -start_incremental
-repair_design -cap_margin $cap_margin -slew_margin 10
-repair_timing_helper
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Cells that one load repair added or resized
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
 
-extract_for_timing
-report_routed "Repaired design"
+proc repair_loads {} {
+  set before [cell_masters]
+  repair_design -cap_margin $::cap_margin -slew_margin 10
+  set changed 0
+  dict for {name master} [cell_masters] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# The reroute of a round can lengthen a net that no repair touched
+# (rebuffer16615, from 210 to 320 fF around an SRAM), so rounds go on while
+# the load repair still finds work, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+  remove_fillers
+  global_route -start_incremental
+  set changed [repair_loads]
+  if {$round == 1} {
+    repair_timing_helper
+    incr changed [repair_loads]
+  }
+  if {$round > 1 && $changed == 0} {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    break
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  extract_for_timing
+  report_routed "Repair round $round, $changed cells changed"
+}
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 
 set failures {}
+if {[worst_ns max] < 0 || [worst_ns min] < 0} {
+  lappend failures [format "timing not met: setup %.3f ns, hold %.3f ns" [worst_ns max] [worst_ns min]]
+}
 
 # The SRAM's Liberty gives its data outputs a load limit of 6.4e-14 in a
 # file whose unit is the picofarad, which no wire can meet, so the pins of

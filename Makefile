@@ -209,6 +209,7 @@ views: gds
 
 # From a clean checkout to GDS, then the whole sign-off and the project's
 # own checks. Every check runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record in the environment renews runs/signoff.csv.
 SIGNOFF_SCRIPTS := clock_skew crossing_skew insertion forwarded
 
 .PHONY: signoff
@@ -216,7 +217,7 @@ signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  TIMING_DESIGN=$(FINAL_DEF) TIMING_SPEF=$(VIEWS_DIR)/spef \
 	    openroad -no_init -no_splash -exit scripts/timing/$$script.tcl || status=1; \

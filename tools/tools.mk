@@ -118,8 +118,9 @@ run-final:
 	cp $(FINAL_RESULTS)/6_final.v $(FINAL_NETLIST)
 	$(PYTHON_EXE) flow/gds_pins.py $(FINAL_RESULTS)/6_final.gds $(FINAL_GDS) $(FINAL_DEF)
 
-# One session for each corner, with that corner's libraries alone, because
-# with both loaded the fast model would take the slow clock-to-output.
+# One session for each corner and mode, with that corner's libraries alone,
+# because with both loaded the fast model would take the slow
+# clock-to-output.
 .PHONY: run-views
 run-views:
 	rm -rf $(VIEWS_DIR)
@@ -130,9 +131,11 @@ run-views:
 	  grep -v '^ *set_driving_cell' constraints/$$mode.sdc >$(VIEWS_DIR)/sdc/model_$$mode.sdc; \
 	done
 	for corner in slow fast; do \
-	  $(STAGE_FLOW) WORK_HOME=$(FINAL_DIR) CORNERS=$$corner \
-	    run RUN_SCRIPT=$(PROJECT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner || exit 1; \
+	  for mode in func shift; do \
+	    $(STAGE_FLOW) WORK_HOME=$(FINAL_DIR) CORNERS=$$corner \
+	      run RUN_SCRIPT=$(PROJECT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+	      VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode || exit 1; \
+	  done; \
 	done
 	ls -l $(VIEWS_DIR)
 

@@ -113,6 +113,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 CI_DIR    := $(BUILD)/ci
 
 include tools/tools.mk
+include flow/handoff.mk
 
 # Scripts read by each stage of the layout flow. The settings file is read
 # by every stage.
@@ -215,7 +216,7 @@ SIGNOFF_SCRIPTS := clock_skew crossing_skew insertion forwarded
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -226,6 +227,8 @@ signoff:
 	tests/scan/broken_copies.sh $(FINAL_NETLIST) || status=1; \
 	tools/fourstate.sh --netlist $(FINAL_NETLIST) || status=1; \
 	tests/fourstate/bad_reset.sh $(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-views-damage || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 

@@ -18,6 +18,28 @@ gds   = "build/flow/final/namaka_sds.gds"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# The committed hand-off files equal the ones that make handoff-views writes
+# from this build.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built     = "build/flow/views/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built     = "build/flow/views/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built     = "build/flow/views/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "doc/pin_table.rst"
+built     = "build/flow/views/handoff/pin_table.rst"
+
+# ==========================================================================
 # Modes
 # ==========================================================================
 

@@ -244,7 +244,7 @@ fabric reset.
 ============================
 
 The following table lists faults that the testbench found in the frozen
-RTL, which were fixed in the RTL after the freeze.
+RTL. Each stays open until its test passes.
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +267,12 @@ RTL, which were fixed in the RTL after the freeze.
        has an access answered ERROR do nothing (16 of 40 points of the
        sweep).
      - medium
-     - Fixed. The fabric side decides ERROR from a ready level that lags
-       the core reset by up to three ``hclk`` edges (60 ns). The core side
-       now arms only on a low request seen 12 core cycles (102 ns) or more
-       after its reset, when a request raised in that lag has been
-       answered ERROR and dropped (Interface Specification, section 5.3).
-       No crossing is added.
-     - ``+test=reset_access``, also run inside ``+test=core_reset``
-     - passed, bench of run r09
+     - Open. The fabric side decides ERROR from a ready level that lags
+       the core reset by two ``hclk`` edges. The intended fix lets the core
+       side decide: once the request is raised, the fabric side answers
+       only from an acknowledge or a reject level sent back by the core,
+       and the core rejects a request that it finds high when it leaves
+       reset. This changes the bridge and its crossings and needs the
+       review of section 3.
+     - ``+test=reset_access``
+     - fails on the RTL

@@ -268,11 +268,13 @@ RTL. Each stays open until its test passes.
        sweep).
      - medium
      - Open. The fabric side decides ERROR from a ready level that lags
-       the core reset by two ``hclk`` edges. The intended fix lets the core
-       side decide: once the request is raised, the fabric side answers
-       only from an acknowledge or a reject level sent back by the core,
-       and the core rejects a request that it finds high when it leaves
-       reset. This changes the bridge and its crossings and needs the
-       review of section 3.
+       the core reset by up to three ``hclk`` edges (60 ns). A fix that
+       arms the core side only on a low request seen 12 core cycles
+       (102 ns) after its reset passed the bench with this run inside
+       ``+test=core_reset`` (commit ``a59d91c``). Its new netlist moved the
+       trees, and that build missed the core-to-half crossing skew (0.72 ns
+       in ``func``, 0.79 ns in ``shift``, at slow) and the core skew in
+       ``shift`` (0.73 ns), so the fix was taken back (``d4aa93b``) until
+       the trees are balanced for it.
      - ``+test=reset_access``
      - fails on the RTL

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. integration.rst : Namaka-SDS notes for the ASIC top owner
+.. integration.rst : Namaka-SDS datasheet for the ASIC top
 .. ==========================================================================
 
 =============================
@@ -10,168 +10,390 @@ Namaka-SDS Integration Notes
 =========
 
 Namaka-SDS is the scan-test data streamer of the tester channel ASIC, with
-one instance on the chip. It is delivered as a hard macro in IHP SG13G2,
-built flat and signed off as one level, ``namaka_sds``. Its ports, registers
-and behaviour are given in the Namaka-SDS Interface Specification, and its
-architecture, floorplan and budgets in the Namaka-SDS Specification. These
-notes give what the top needs to place, supply, clock and connect it.
+one instance on the chip. It is delivered as a flat hard macro in IHP
+SG13G2, ``namaka_sds``, which holds eight 512x64 SRAMs and is signed off as
+one level. Its ports, registers and behaviour are given in the Namaka-SDS
+Interface Specification, and its architecture and budgets in the
+Namaka-SDS Specification. This datasheet gives what the top needs to place,
+supply, clock, connect and time the macro.
 
-2. Hand-off views
-=================
+Each figure names the run that made it. Runs r08 and r09 built the same
+layout, file for file, from the same flow.
 
-The block is handed over as the following views. They are built from the
-final routed database, and each timing view is written in a session of its
-own, so that the fast view does not carry slow clock-to-output figures.
+1.1 Hand-off files
+------------------
 
-=====================  ======================================================
-view                   content
-=====================  ======================================================
-GDS                    full layout with the eight SRAMs merged
-LEF                    outline, signal pins, TopMetal1 supply pins, and
-                       obstructions on Metal1 to Metal5, none in the keep-out
-Liberty, slow          1.08 V, 125 C, port timing with the internal clock
-                       insertion included
-Liberty, fast          1.32 V, -40 C (cells) and -55 C (SRAM), the same
-netlist                routed Verilog with scan chains and lockup latches
-SPEF                   one for each corner
-SDC                    ``func`` and ``shift``, the block's own constraints
-=====================  ======================================================
+The following table lists the files handed to the top. ``make handoff``
+generates the files of ``handoff/`` from the views of the routed block, and
+sign-off holds the committed files equal to a rebuild. The GDS, the netlist
+and the SPEF come with the release build.
 
-The block is not yet signed off. Until it is, each view comes from the best
-routed database, and the figures of section 9 are to be filled from the
-first routed run.
+=====================================  =================================================
+file                                   content
+=====================================  =================================================
+``handoff/namaka_sds.lef``             abstract with outline, signal pins, TopMetal1
+                                       supply pins and obstructions
+``handoff/namaka_sds_slow.lib``        timing model, mode ``func``, 1.08 V, 125 C
+``handoff/namaka_sds_fast.lib``        timing model, mode ``func``, 1.32 V, -40 C (cells)
+                                       and -55 C (SRAM)
+``handoff/namaka_sds_shift_slow.lib``  timing model, mode ``shift``, slow corner
+``handoff/namaka_sds_shift_fast.lib``  timing model, mode ``shift``, fast corner
+``handoff/namaka_sds_func.sdc``        the top's constraints of the macro, mode ``func``
+``handoff/namaka_sds_shift.sdc``       the top's constraints of the macro, mode ``shift``
+GDS, netlist, SPEF                     full layout with the SRAMs merged, routed Verilog
+                                       with the scan chains, one SPEF a corner
+=====================================  =================================================
 
-3. Outline, pins and keep-out
-=============================
+The scan models are needed because the functional constraints hold
+``test_mode`` and ``test_se`` by case analysis and time ``rst_core_n`` only
+into the reset synchronizer. The functional models therefore carry no arc
+on ``test_se``. In scan test ``test_se`` reaches every scan flop,
+``rst_core_n`` reaches the reset pin of every register, and the fabric and
+group trees hang from ``clk_core``, so the top times its scan mode on the
+scan models.
 
-The outline is a rectangle of about 1.5:1, about 2,350 x 1,570 um as
-planned. It is set at first synthesis. The ports lie on the edges as
-follows.
+2. Outline and pins
+===================
 
-=======  ==============================================================  ======
-edge     ports                                                           layer
-=======  ==============================================================  ======
-west     fill and request ports (``fill_*``, ``req_*``)                  Metal3
-south    AHB-Lite, ``clk_core``, ``rst_core_n``, ``hclk``, ``hresetn``,  Metal2
-         in the east half
-east     group ports ``g0_*`` to ``g3_*``, g0 southmost, south of the    Metal3
-         keep-out
-north    scan ports ``test_*``, west of the keep-out                     Metal2
-=======  ==============================================================  ======
+2.1 Outline
+-----------
 
-A 200 x 200 um keep-out at the northeast corner of the outline is left for
-the ASIC's fuse bank, which holds the timing trims of the pin electronics.
-The block places no cells, no signal wires and no power straps in it, and
-its GDS and LEF have no shapes there on any layer. The fuse bank therefore
-lies inside the rectangle of the block, and the placement checks of the top
-must accept that one overlap. The keep-out meets the north and east edges,
-so the top reaches the fuse bank without crossing the block.
+The outline is 2,525.28 x 1,693.44 um, with its origin at the southwest
+corner (fixed since RTL freeze). The block routes signals on Metal1 to
+Metal5 and its supply straps on TopMetal1. The LEF obstructs Metal1 to
+TopMetal1 over the outline less the keep-out, and leaves TopMetal2 to the
+top.
 
-4. Power
+2.2 Pins
+--------
+
+The pins are placed as follows. The fill and request ports are on the west
+edge, the AHB-Lite ports, clocks and resets in the east half of the south
+edge, the group ports on the east edge below the keep-out with group 0
+southmost, and the scan ports on the north edge west of the keep-out.
+
+The following tables are generated from the LEF.
+
+.. include:: pin_table.rst
+
+2.3 Keep-out
+------------
+
+A keep-out of 200 x 200 um at the northeast corner, from x = 2,325.28 um and
+y = 1,493.44 um to the corner, holds the ASIC's fuse bank with the timing
+trims of the pin electronics. The block places no cell, row, signal wire or
+supply strap in it, and the LEF has no shape in it. The keep-out meets the
+north and east edges, so the top reaches the fuse bank without crossing the
+block. The fuse bank lies inside the rectangle of the macro, and the top's
+placement checks must accept that one overlap.
+
+In the GDS the n-well of the fill cells beside the keep-out's west edge
+reaches 0.08 um into it (seen in the GDS of a build before run r08, and
+not measured again). The fuse bank must
+keep the kit's well spacing from that edge.
+
+3. Power
 ========
 
 The block has one supply, ``VDD`` at 1.2 V, and ground, ``VSS``. Its supply
-pins are vertical TopMetal1 straps, 2.2 um wide, one for each net every
-75.6 um. The top joins them from its own horizontal TopMetal2 straps, by
-TopVia2 where the two cross. The block leaves TopMetal2 free.
+pins are vertical TopMetal1 straps, 2.2 um wide, one of each net every
+75.6 um (33 ``VDD`` and 34 ``VSS`` straps, counted on a build before run
+r08 with the same grid script).
+They run the height of the core and stop below the keep-out. The top joins
+them from its horizontal TopMetal2 straps by TopVia2 where the two cross.
+Sign-off feeds each rail at those crossings in rows 200 um apart, so the
+top's TopMetal2 straps must cross the block at least that often.
 
-The block is signed off to a static IR drop of 3% of the supply on each
-rail, measured from those crossings, with the crossings taken in rows 200 um
-apart. The top's TopMetal2 straps must therefore cross the block's straps at
-least that often. The top's own drop, from its pads to the crossings, adds
-to the block's, and the chip's budget must allow for both. The power is
-about 40 mW as estimated, and the block's drop a few mV. Both figures are to
-be filled from the first routed run.
+The static IR drop may be at most 3% of the supply on each rail, 36 mV at
+1.2 V, from the chip's pads to any cell. The drops of the top and of the
+block add, so the top's own drop, from its pads to the crossings, may use
+what the block leaves. The following table gives the block's share.
 
-5. Clocks and resets
-====================
+====================================  ==================================  ==========================
+figure                                value                               run
+====================================  ==================================  ==========================
+power in the workload                 28.75 mW, estimate                  r08
+static IR drop of the block, VDD      2.51 mV (0.21% of the supply,       r08
+                                      7% of the limit), estimate
+static IR drop of the block, VSS      1.61 mV (0.13% of the supply),      r08
+                                      estimate
+left to the top, a rail               33.9 mV (2.8% of the supply),       r08
+                                      estimate
+====================================  ==================================  ==========================
 
-The block needs two clocks and two resets from the top, as follows.
+The power and IR figures rest on the SRAMs' typical-only power data, so they
+are estimates.
 
-================  ==========================================================
-port              source and use
-================  ==========================================================
-``clk_core``      ASIC clock generator, 117.5 MHz in functional use, 25 MHz
-                  from the tester in scan test
-``hclk``          fabric clock, 50 MHz, asynchronous to ``clk_core``, unused
-                  in scan test
-``rst_core_n``    core reset, asserted asynchronously, released inside the
-                  block through a two-stage synchronizer
-``hresetn``       AHB-Lite reset, synchronous to ``hclk``
-================  ==========================================================
+4. Clocks
+=========
 
-The half-rate and quarter-rate clocks are made inside the block, and no
-divided clock enters it. The core tree inside the block has up to 2.7 ns of
-insertion delay, and the Liberty views carry it. The top's clock tree must
-allow for that latency at the ``clk_core`` pin when it balances the block
-against the top's own registers on the fill and request ports.
+4.1 Clock inputs
+----------------
 
-6. Pattern-memory controller
-============================
+The block needs the following clocks from the top.
 
-The controller drives the fill port and answers the request port (Interface
-Specification, section 3). It must follow two rules.
+============  =================================  ====================================  ======================
+pin           functional mode                    scan test                             uncertainty (setup)
+============  =================================  ====================================  ======================
+``clk_core``  117.5 MHz (8.51 ns)                25 MHz (40 ns) from the tester        3% of the period
+``hclk``      50 MHz (20 ns), asynchronous to    not used                              0.6 ns
+              ``clk_core``
+============  =================================  ====================================  ======================
 
-* It is reset with ``rst_core_n``. On that reset it discards every request
-  that it had accepted and every fill word still pending, because a word of
-  an older request that arrives after the reset would otherwise be taken as
-  the answer to a new one (Interface Specification, section 3.3).
-* For each pin it returns the fill words in the order of the requests.
-  Words of different pins may interleave freely (Interface Specification,
-  section 3.2).
+Hold uncertainty is 50 ps on every clock. The half-rate and quarter-rate
+clocks are made inside the block from ``clk_core``, and no divided clock
+enters it.
 
-It may offer a word in every core cycle, since ``fill_ready`` is high in
-each cycle outside core reset. The fill and request ports are timed with
-3.4 ns of input delay and 3.8 ns of output delay on the core clock, and the
-AHB-Lite ports with 10 ns each way on ``hclk``.
+4.2 Insertion delays
+--------------------
 
-7. Pin electronics
+The top balances its own registers on the fill, request and AHB-Lite ports
+against the block's registers behind them. The port budgets of section 6
+count from the mean arrival of the block's clock at its port registers. The
+following table gives the clock latency of the block's registers from the
+clock pin in mode ``func``, earliest to latest with the mean, from the
+layout of run r08. The earliest core sinks are the two divider
+registers, which sit on an early tap of the core tree by design.
+
+=================  =======  ============================  ============================
+tree               sinks    slow (ns)                     fast (ns)
+=================  =======  ============================  ============================
+core               7,841    0.081 to 2.324, mean 1.973    0.038 to 1.083, mean 0.869
+half-rate          1,385    1.481 to 1.939, mean 1.697    0.643 to 0.822, mean 0.727
+quarter-rate       1,384    1.900 to 2.485, mean 2.204    0.824 to 1.125, mean 0.967
+fabric (``hclk``)  78       0.856 to 1.079, mean 0.989    0.359 to 0.459, mean 0.419
+=================  =======  ============================  ============================
+
+4.3 Forwarded clocks
+--------------------
+
+Each group forwards its shift clock on ``gN_sclk``, half the core rate for
+groups 0 and 1 and a quarter for groups 2 and 3. The functional models hold
+no arc from ``clk_core`` to these pins, so the top adds their insertion as
+the source latency of its generated clocks at each corner. The following
+table gives the arrival of the rising edge at each ``gN_sclk`` pin from
+``clk_core``, earliest and latest, in the layout of run r08.
+
+===========  ===============  ===============
+pin          slow (ns)        fast (ns)
+===========  ===============  ===============
+``g0_sclk``  1.825 to 2.061   0.775 to 0.883
+``g1_sclk``  1.809 to 2.043   0.769 to 0.877
+``g2_sclk``  2.192 to 2.497   0.945 to 1.093
+``g3_sclk``  2.194 to 2.499   0.946 to 1.093
+===========  ===============  ===============
+
+In scan test the forwarded clocks pass ``clk_core`` undivided, and the scan
+models carry the arc to each ``gN_sclk`` pin.
+
+5. Pin electronics
 ==================
 
-Each group forwards its shift clock on ``gN_sclk``. ``gN_stim``,
-``gN_stim_oe`` and ``gN_se`` change with the rising edge of ``gN_sclk`` and
-are edge-aligned with it at the ports, within 0.5 ns at both corners. The
-pin electronics place the DUT's clock edge inside the window that follows
-(Interface Specification, section 4.1). The block samples ``gN_resp`` at the
-rising edge of its group clock that ends each shift cycle.
+The group outputs ``gN_stim``, ``gN_stim_oe`` and ``gN_se`` change with the
+rising edge of ``gN_sclk`` and are edge-aligned with it at the block's pins
+within 0.5 ns at both corners. The pin electronics place the DUT's clock
+edge inside the window that follows (Interface Specification, section 4.1).
+The block samples ``gN_resp`` at the rising edge of its group clock that
+ends each shift cycle.
 
-The group ports are timed as follows.
+The following table gives the alignment at the block's pins, as the time by
+which the outputs follow ``gN_sclk``, each taken midway between its early
+and late arrival.
 
-=============  ==========  ==============  =============
-groups         clock       output delay    input delay
-=============  ==========  ==============  =============
-0 and 1        17.02 ns    7.7 ns          8.5 ns
-2 and 3        34.04 ns    15.3 ns         17.0 ns
-=============  ==========  ==============  =============
+==========================  =========================  ========================  ===========================
+run                         slow                       fast                      note
+==========================  =========================  ========================  ===========================
+r04                         0.73 to 0.86 ns            0.29 to 0.36 ns           missed, hold cells on outputs
+the build of this work      0.16 to 0.55 ns            0.07 to 0.22 ns           group 2 over 0.5 ns at slow
+tree
+release                     (figure from the release   (figure from the release
+                            run)                       run)
+==========================  =========================  ========================  ===========================
 
-The group ports of a group are placed together at the east edge, so that
-the top's wires to the pin electronics can be matched within each group.
+The 14 pins of a group lie together on 11 um of the east edge, with
+``gN_sclk`` among its nine outputs (section 2.2). The top keeps the
+alignment by routing each ``gN_sclk`` with its nine outputs as one bundle
+to the pin electronics. The ten wires run on the same layers, have matched
+lengths and carry the same repeaters at the same points, so that the top
+adds no skew between the clock and its data. Whatever mismatch the bundle
+has adds to the block's alignment above. The four ``gN_resp`` inputs route
+back beside the bundle.
+
+The group ports are timed against the group's own clock with the following
+budgets, which leave the stated share of each period to the top and the
+pin electronics.
+
+=============  =========  ===================  ==================
+groups         period     output delay (max)   input delay (max)
+=============  =========  ===================  ==================
+0 and 1        17.02 ns   7.7 ns               8.5 ns
+2 and 3        34.04 ns   15.3 ns              17.0 ns
+=============  =========  ===================  ==================
+
+6. Streaming and bus ports
+==========================
+
+The pattern-memory controller drives the fill port and answers the request
+port (Interface Specification, section 3). It must follow two rules.
+
+* It is reset with ``rst_core_n``, and on that reset it discards every
+  request that it had accepted and every fill word still pending. A word of
+  an older request that arrived after the reset would otherwise be taken as
+  the answer to a new one (Interface Specification, section 3.3).
+* For each pin it returns the fill words in the order of the requests.
+  Words of different pins may interleave freely.
+
+It may offer a word in every core cycle, since ``fill_ready`` is high in
+each cycle outside core reset. The following table gives the budgets of the
+other ports in mode ``func``. The minimum delay is 0 on each, and section 8
+gives the scan ports' budgets in scan test.
+
+=================================  ===========  ==============  ===============
+ports                              clock        input (max)     output (max)
+=================================  ===========  ==============  ===============
+``fill_*``, ``req_*``              core         3.4 ns          3.8 ns
+AHB-Lite, ``hresetn``              ``hclk``     10 ns           10 ns
+``test_si``, ``test_so``           core         2.13 ns         2.13 ns
+=================================  ===========  ==============  ===============
+
+7. Resets
+=========
+
+Both resets are active low. ``rst_core_n`` is asserted asynchronously and
+released inside the block through a two-stage synchronizer on
+``clk_core``. ``hresetn`` is synchronous to ``hclk`` and clears the fabric
+side of the AHB-Lite bridge directly. The top brings the block up as
+follows.
+
+#. Start ``clk_core`` and ``hclk`` with both resets asserted and
+   ``test_mode`` at 0.
+#. Release ``hresetn`` on an ``hclk`` edge, and ``rst_core_n`` together
+   with the reset of the pattern-memory controller, in either order. The
+   core side leaves reset on the second ``clk_core`` edge of its
+   synchronizer, raises ``fill_ready`` and starts the dividers.
+#. Until the core side has seen the fabric's request level low after its
+   own reset, the bridge answers every access with ERROR. Accesses then
+   complete with OKAY.
+
+Either reset may be asserted alone at any time. While ``rst_core_n`` is
+asserted, ``fill_ready``, ``req_valid`` and every group output are 0 and
+the fabric side answers ERROR. A core reset also clears the block's slot
+pointers, so the controller's accepted requests and their fill words must
+be dropped with it, as section 6 requires. A fabric reset alone leaves
+streaming, counters and registers running.
 
 8. Scan test
 ============
 
-``test_mode`` is a static input. It is 0 in functional use and 1 for the
-whole of a scan test, in which ``clk_core`` comes from the tester at 25 MHz,
-every clock tree of the block is fed from it, ``hclk`` is not used, and
-``rst_core_n`` acts directly on the registers. ``test_se`` is 1 while the
-chains shift and 0 for capture. The eight chains run from ``test_si[c]`` to
-``test_so[c]``. The scan ports have a quarter of the clock period each way,
-10 ns at 25 MHz. In functional use ``test_mode``, ``test_se`` and
-``test_si`` are held at 0.
+``test_mode`` is a static input, 0 in functional use and 1 for the whole of
+a scan test. With ``test_mode`` at 1 every clock tree of the block is fed
+from ``clk_core``, which the tester drives at 25 MHz, ``hclk`` is not used,
+and ``rst_core_n`` acts directly on the registers as an input timed
+against ``clk_core``. ``test_se`` is 1 while the chains shift and 0 for
+capture. The scan ports, ``test_se`` and ``rst_core_n`` have a quarter of
+the 40 ns period each way (10 ns) for the tester's path through the top's
+repeaters.
 
-9. Figures to be filled
-=======================
+The flops form eight chains, from ``test_si[c]`` to ``test_so[c]``, of the
+following lengths.
 
-The following figures are to be filled from the first routed run.
+===========  ==================================  =========
+chains       flops a chain                       run
+===========  ==================================  =========
+0 to 7       1,334 or 1,335                      r04, r08
+===========  ==================================  =========
 
-==================================================  ============================
-figure                                              value
-==================================================  ============================
-outline (um)                                        to be filled
-pin coordinates                                     to be filled (LEF)
-core insertion delay at slow and fast (ns)          to be filled
-alignment of group outputs to ``gN_sclk`` (ns)      to be filled
-power in the workload (mW)                          to be filled
-static IR drop of the block, each rail (mV)         to be filled
-scan chain lengths (flops)                          to be filled
-==================================================  ============================
+One load of a 1,335-flop chain at 25 MHz takes 53.4 us. In functional use
+``test_mode``, ``test_se`` and ``test_si`` are held at 0, and ``test_so``
+follows the last flop of each chain.
+
+9. Timing model
+===============
+
+9.1 Contents
+------------
+
+The models are extracted from the routed block with its extracted wires,
+one corner and mode at a time. They hold the following.
+
+* Setup and hold of every data input, related to ``clk_core`` or ``hclk``
+  in mode ``func`` and to ``clk_core`` in mode ``shift``.
+* Clock-to-output of every data output, early and late, the early delays
+  in the timing groups that carry an ``sdf_cond``.
+* The clock tree paths, minimum pulse width and minimum period of each
+  clock pin, and the capacitance and limits of each pin.
+* In mode ``shift``, the setup and hold of ``test_se`` and of
+  ``rst_core_n`` (its recovery and removal), the arc from ``clk_core`` to
+  each ``gN_sclk``, and the arc from ``rst_core_n`` to ``fill_ready``.
+
+9.2 What the models leave out
+-----------------------------
+
+The models leave out the following, which the top's constraints and this
+datasheet supply.
+
+* In mode ``func``, the arc from ``clk_core`` to ``gN_sclk`` (section 4.3).
+* ``test_mode`` in both modes and ``test_se`` in mode ``func``, which the
+  constraints hold by case analysis.
+* The rate of the group ports. Their arcs relate to every edge of
+  ``clk_core``, and the top's constraints give the multicycle paths.
+* ``haddr[1:0]``, ``haddr[31:12]``, ``htrans[0]`` and ``hwdata[31:16]``,
+  which the block does not read.
+
+The functional models also keep a hold arc on ``test_si[0]``, related to
+``hclk``, which the block does not check, because its chain starts on the
+fabric tree and the crossing's exception removes hold there. The model
+writer leaves out exceptions with ``-to``, so this arc is stricter than the
+block.
+
+9.3 Accuracy
+------------
+
+The project's view check times the routed block with the SPEF of each
+corner and compares every model figure with the block's own. A figure
+passes within 25 ps or 2% of the block's, whichever is larger. The following table gives the
+model less the block in mode ``func`` (layout of run r08).
+
+==========================  ============================  ============================
+figure                      slow (ps)                     fast (ps)
+==========================  ============================  ============================
+setup of inputs             -93 to -23                    -55 to -10
+hold of inputs              -43 to -22                    -25 to -13
+earliest clock-to-output    +127 to +274                  +58 to +122
+latest clock-to-output      -265 to -127                  -116 to -58
+latest clock tree path      -76 (``hclk``) to +14         -39 (``hclk``) to -35
+==========================  ============================  ============================
+
+Every difference of a port arc lies on the optimistic side for the top.
+The differences match a model that takes one clock latency, midway between
+early and late, where the block uses the early latency for setup and the
+late one for hold, and output arcs without the block's 5% derate. The check
+fails on these models. Until the models agree, the top must keep at least
+these differences as margin at the macro pins. Mode ``shift`` shows the
+same pattern, with up to 152 ps on the setup of ``test_se`` at slow.
+
+9.4 The top's constraints
+-------------------------
+
+The top sources ``handoff/namaka_sds_func.sdc`` or
+``handoff/namaka_sds_shift.sdc`` in the matching mode after it has created
+its clocks, with ``sds_instance`` set to the instance name of the macro and
+``sds_core_clock`` to the name of its clock at ``clk_core``. Each file
+gives the clocks that the block was closed with, creates the forwarded
+clocks on the ``gN_sclk`` pins, lists the port budgets, and holds the
+exceptions at the macro pins, each with its reason. In mode ``func`` these
+are the case analysis on ``test_mode`` and ``test_se``, the multicycle
+paths of the group ports (two core periods for groups 0 and 1, four for
+groups 2 and 3) and no hold check into ``rst_core_n``. In mode ``shift`` it
+is the case analysis on ``test_mode``.
+
+10. Estimates and open figures
+==============================
+
+The power and static IR figures of section 3 rest on the SRAMs'
+typical-only power data and are estimates. All timing figures use the
+SRAMs' slow and fast Liberty views, and the kit characterizes the SRAM's
+fast view at -55 C against the cells' -40 C.
+
+The timing models do not yet agree with the routed block within the view
+check's tolerance (section 9.3), and this stays open.

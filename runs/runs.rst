@@ -21,6 +21,8 @@ r04    178f7a1   sign-off            +0.405       0          +0.017    32       
 r05    178f7a1   sign-off (part)     +0.416       0          -0.006    \-          \-         \-            r05_port_buffers.rst
 r06    34bc459   sign-off            +0.774       0          +0.030    \-          0          1,026,372     r06_spacing_and_config.rst
 r07    6469a2a   sign-off            +0.769       0          +0.073    \-          0          1,046,902     r07_closure_trials.rst
+r08    dedd8af   sign-off            +0.906       0          +0.071    \-          0          1,046,100     r08_clean_signoff.rst
+r09    20f0485   sign-off            +0.906       0          +0.071    \-          0          1,046,100     r09_closing_signoff.rst
 =====  ========  ==================  ===========  =========  ========  ==========  =========  ============  ===========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before

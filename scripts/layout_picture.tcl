@@ -11,7 +11,7 @@ read_def $::env(PICTURE_DEF)
 
 # Wires, the grid and the fill cells are hidden, so that the SRAMs,
 # channels, cells, keep-out and pins show
-save_image -width 1200 \
+save_image -width 800 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} \

@@ -9,70 +9,85 @@ Responses are compared under a mask, and per-pin fail counters are read over
 a 32-bit AHB-Lite slave at 50 MHz. The block is built flat in IHP SG13G2 as
 one level, `namaka_sds`, and handed to the ASIC top as a hard macro.
 
-![Routed layout of namaka_sds, run r04](runs/layout.png)
+![Routed layout of namaka_sds, run r09](runs/layout.png)
 
-The routed block of run r04: two columns of four SRAMs in the north with the
-bank channels between facing pairs, logic to the south and east, the
-keep-out at the northeast corner, and the Metal5 and TopMetal1 grid.
+The routed block of run r09, without its wires and grid: two columns of
+four SRAMs in the north with the bank channels between facing pairs, logic
+to the south and east, and the keep-out (hatched) at the northeast corner.
+The fill and request ports lie on the west edge, AHB-Lite on the south
+edge and the group ports on the east edge. The cell density of the same
+layout is in [runs/density.png](runs/density.png).
 
 ## Status
 
-The block is **not signed off**. The whole sign-off has run on the routed
-layout twice; the latest, run r06 (`make signoff` from a clean clone at
-commit `34bc459`), passed 23 checks: slack in both modes at every corner,
-DRC, LVS, routing, antennas, IR drop, equivalence, crossings, gate
-simulation and coverage among them. What it missed stands in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit
-`cccf5cb`; a later RTL change needs a reason from a report, a review or a
-failing test.
+Run r09 (`SIGNOFF_ARGS=--record make signoff` from a clean clone at commit
+`20f0485`) gave **SIGNOFF PASS**, and every own timing, scan, four-state and
+floorplan script passed. `make signoff` still exits with a failure, because
+the project's view check fails (below). All figures below come from that run unless the
+table names another. The layout of r09 is the same, file for file, as that
+of run r08 (commit `dedd8af`), since the flow repeats exactly.
 
 Closed:
-- full-size RTL of every unit, the reference model and the self-checking
-  testbench (16 of 16 runs pass, both throughput figures met, 100% of lines
-  and branches covered, 26 of 30 mutants and 20 of 20 control mutants
-  caught);
-- constraints for modes `func` and `shift`, the layout flow from synthesis
-  to GDS and hand-off views, and CI through global placement, the early
-  sign-off check, equivalence and the floorplan and scan target check;
-- the project's own scripts for insertion delay, skew within each clock,
-  core-to-divided skew, the floorplan and scan targets and the four-state
-  reset check.
+- slack, load, slew and fanout limits, port buffers, clock trees, DRC,
+  LVS, antennas, IR drop, equivalence, crossings, gate simulation,
+  coverage and mutants in the sign-off command, in both modes at both
+  corners;
+- the project's own scripts: group outputs against their forwarded clocks
+  (worst 0.320 ns against 0.5 ns), insertion delay, skew within each clock,
+  core-to-divided skew with its list of exceptions (none between these
+  clocks), the scan flush of all eight chains of the routed netlist, the
+  four-state check of the RTL and of the routed netlist, and the floorplan
+  and scan targets (22 of 22), each seen to fail once on a broken copy;
+- hand-off views in [handoff/](handoff): abstract LEF, Liberty models for
+  `func` and `shift` at slow and fast, and the top's constraints by mode,
+  held equal to the rebuilt ones by the sign-off's `rebuilt` check; GDS,
+  netlist and SPEF are rebuilt by `make views`;
+- the integration notes for the ASIC top in
+  [doc/integration.rst](doc/integration.rst).
 
-Open (each in `signoff/pending`):
-- forwarded-clock alignment: group outputs reach their ports 0.73 to
-  0.86 ns after `gN_sclk` at slow in run r04, against 0.5 ns, because the
-  hold repair of mode `shift` puts delay cells on the outputs;
-- electrical: 11 pins over their capacitance limit (worst 337.1 fF against
-  300 fF) and no port buffer on the four `gN_sclk` ports and `g3_resp[1]`;
-- the scan flush script, which does not yet follow the hold cells on routed
-  scan paths (it passes on the placed netlist);
-- `runs/signoff.csv`, which the record check needs and no run has written.
+Open (each in `signoff/pending` as a row of the project's own):
+- `reset_access`: the testbench run `+test=reset_access` fails on the RTL.
+  A write whose address phase comes 7 to 19 ns after a short core reset
+  (1.3 to 16.3 ns) begins is answered ERROR and still performed, where the
+  Interface Specification, section 5.3, has it do nothing. A fix in the
+  bridge (commit `a59d91c`) passed the bench, but its netlist moved the
+  trees and missed the core-to-half crossing skew (0.79 ns), so it was taken
+  back (Namaka-SDS Design Review, row V-1). The run is not in the bench's
+  list of twelve, which it would fail.
+- `check_views`: the Liberty models lie up to 274 ps on the optimistic side
+  of the routed block's own timing (clock-to-output of `fill_ready`, `func`,
+  slow), beyond the view check's tolerance of 25 ps or 2%. The models carry
+  one clock latency and no 5% derate, so the top must keep that margin
+  (Integration Notes, section 9.3).
+- Two mutants survive, 7 and 10, each a lost reset that no port shows in
+  functional use, which the sign-off's proof left undecided. The score is
+  28 of 30 (93.3%) against a bar of 85%.
 
 ## Targets and results
 
-The following table gives the specification's targets against the latest
-measured figures. Sign-off figures come from run r06 (commit `34bc459`),
-the clock scripts from runs r04 (commit `178f7a1`) and r06, and testbench
-figures from the bench at commit `88fbbae`.
+The following table gives the specification's targets against the measured
+figures of run r09.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, both modes | slack >= 0 | +0.774 ns | r06 sign-off |
-| hold, slow and fast, both modes | slack >= 0 | +0.030 ns | r06 sign-off |
-| core insertion delay | <= 2.7 ns | 2.50 ns (slow) | r04 own script |
-| divided insertion delay from the core root | <= 3.2 ns | half 2.03, quarter 2.83 ns (slow) | r04 own script |
-| skew within each clock | <= 0.6 ns | 0.42 ns (core, slow) | r06 own script |
-| core to divided skew over crossing registers | <= 0.6 ns | 0.58 ns | r04 own script |
-| group outputs against `gN_sclk` | <= 0.5 ns | 0.73 to 0.86 ns (slow), missed | r04 own script |
-| static IR drop per rail | <= 3% | 0.10% (1.18 mV), estimate | r06 sign-off |
+| setup, slow corner, both modes | slack >= 0 | +0.906 ns | sign-off |
+| hold, slow and fast, both modes | slack >= 0 | +0.071 ns | sign-off |
+| core insertion delay | <= 2.7 ns | 2.239 ns (slow) | own script |
+| divided insertion delay from the core root | <= 3.2 ns | half 1.873, quarter 2.383 ns (slow) | own script |
+| skew within each clock | <= 0.6 ns | 0.402 ns (core, `shift`, slow) | own script |
+| core to divided skew over crossing registers | <= 0.6 ns | 0.589 ns (core to half, `shift`, slow) | own script |
+| group outputs against `gN_sclk` | <= 0.5 ns | 0.320 ns (slow) | own script |
+| static IR drop per rail | <= 3% | 0.21% (2.51 mV), estimate | sign-off |
 | drain rate, all groups shifting | >= 375 per 1000 cycles | 375 | bench `test=workload` |
 | fill rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
-| size | about 31,000 cells | 34,279 synthesized, 31,979 logic cells (`SLICE_DEPTH` 2) | r01, r06 |
-| starting utilization | 52% | 51.96% at floorplan, 53.2% routed | r01, r06 |
-| DRC, LVS, router markers | none | clean, pass, 0 | r06 sign-off |
+| size | about 31,000 cells | 34,279 synthesized (`SLICE_DEPTH` 2) | sign-off |
+| starting utilization | 52% | 52.16% placed | floorplan check |
+| die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | sign-off |
+| DRC, LVS, router markers | none | clean, pass, 0 | sign-off |
 
-The IR figure and the 28.8 mW of power behind it use the SRAMs'
-typical-only power model, so they are estimates.
+The IR figure and the 28.75 mW of power behind it use the SRAMs'
+typical-only power model, so they are estimates. The crossing skew of
+0.589 ns leaves 11 ps to the limit in mode `shift`.
 
 ## Building and testing
 
@@ -101,10 +116,11 @@ runs on OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `namaka_sds` |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state reset check and scan shift harnesses |
+| `tests/` | four-state reset check, scan shift harnesses and their broken-copy checks |
+| `handoff/` | hand-off views for the ASIC top, generated by `make handoff` |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | layout settings and hooks: floorplan, pins, macros, power grid, scan, clock tree |
-| `scripts/` | floorplan check, clock and skew reports, scan shift check |
+| `scripts/` | floorplan and view checks, clock and skew reports, scan shift check, pin table, pictures |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and their records |

@@ -37,7 +37,9 @@ Closed:
   core-to-divided skew with its list of exceptions (none between these
   clocks), the scan flush of all eight chains of the routed netlist, the
   four-state check of the RTL and of the routed netlist, and the floorplan
-  and scan targets (22 of 22), each seen to fail once on a broken copy;
+  and scan targets (22 of 22); the scan flush, four-state, crossing-skew,
+  floorplan and view checks were each seen to fail on a bad input
+  (runs r07 and r09);
 - hand-off views in [handoff/](handoff): abstract LEF, Liberty models for
   `func` and `shift` at slow and fast, and the top's constraints by mode,
   held equal to the rebuilt ones by the sign-off's `rebuilt` check; GDS,
@@ -100,7 +102,10 @@ It runs `signoff run signoff/namaka_sds.toml --only lock,design,bench`
 sign-off command's early check on the placed design, an equivalence proof of
 the placed netlist against the RTL, and the floorplan and scan target check.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off and the project's own scripts.
+whole sign-off and the project's own scripts; with `SIGNOFF_ARGS=--record`
+in the environment it also renews `runs/signoff.csv`. `make handoff`
+rebuilds the files of `handoff/` and the pin table, `make check-views`
+compares the views, and `make pictures` draws the pictures in `runs/`.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. Synthesis, the layout tool, the simulator

@@ -2114,6 +2114,9 @@ module namaka_sds_tb;
       check_after_core_reset();
     end
 
+    // Writes issued inside short core resets
+    test_reset_access();
+
     start_traffic(2);
     final_checks();
   endtask

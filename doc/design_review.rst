@@ -244,7 +244,7 @@ fabric reset.
 ============================
 
 The following table lists faults that the testbench found in the frozen
-RTL. Each stays open until its test passes.
+RTL, which were fixed in the RTL after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -267,14 +267,11 @@ RTL. Each stays open until its test passes.
        has an access answered ERROR do nothing (16 of 40 points of the
        sweep).
      - medium
-     - Open. The fabric side decides ERROR from a ready level that lags
-       the core reset by up to three ``hclk`` edges (60 ns). A fix that
-       arms the core side only on a low request seen 12 core cycles
-       (102 ns) after its reset passed the bench with this run inside
-       ``+test=core_reset`` (commit ``a59d91c``). Its new netlist moved the
-       trees, and that build missed the core-to-half crossing skew (0.72 ns
-       in ``func``, 0.79 ns in ``shift``, at slow) and the core skew in
-       ``shift`` (0.73 ns), so the fix was taken back (``d4aa93b``) until
-       the trees are balanced for it.
-     - ``+test=reset_access``
-     - fails on the RTL
+     - Fixed. The fabric side decides ERROR from a ready level that lags
+       the core reset by up to three ``hclk`` edges (60 ns). The core side
+       now arms only on a low request seen 12 core cycles (102 ns) or more
+       after its reset, when a request raised in that lag has been
+       answered ERROR and dropped (Interface Specification, section 5.3).
+       No crossing is added.
+     - ``+test=reset_access``, also run inside ``+test=core_reset``
+     - passed on the RTL

@@ -269,8 +269,11 @@ A transfer crosses to the core clock by a four-phase request and
 acknowledge handshake. The bridge answers ERROR, and does nothing, to every
 access while the core side is not ready. The core side is not ready from
 the assertion of ``rst_core_n`` until it has seen the fabric's request level
-low after its own reset. A transfer is then completed with OKAY a few
-cycles later.
+low, no earlier than 12 core cycles after its own reset has been released.
+A transfer is then completed with OKAY a few cycles later. The 12 cycles
+(102 ns) cover the three ``hclk`` edges (60 ns) in which the fabric side can
+still take an access as ready after a core reset has begun. Such an access
+is answered ERROR and dropped before the core side can arm.
 
 6. Clocks and resets
 ====================

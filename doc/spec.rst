@@ -733,6 +733,9 @@ east strip is about 776 um wide rather than 600 um.
 The RTL was frozen at commit ``cccf5cb``, once the first routed sign-off
 (run r04) called for no RTL change. Every later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
+One change followed. The bridge's core side waits 12 core cycles after a
+core reset before it arms, because ``+test=reset_access`` showed a write
+answered ERROR and still performed (Namaka-SDS Design Review, row V-1).
 
 14.1 Testbench
 --------------

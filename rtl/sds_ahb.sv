@@ -162,12 +162,33 @@ module sds_ahb (
     .q     (request_sync)
   );
 
+  // Quiet time after a core reset. The fabric side learns of a core reset
+  // from the ready level, up to three hclk edges (60 ns) late, and can raise
+  // a request in that time, which it then answers ERROR. The core side
+  // therefore arms only on a low request seen once QUIET_CYCLES core cycles
+  // (102 ns) have passed since its reset, when such a request has been
+  // dropped.
+  localparam int QUIET_CYCLES = 12;
+
+  logic [3:0] quiet_count_q;
+  logic       quiet;
+
+  assign quiet = (quiet_count_q == 4'(QUIET_CYCLES));
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      quiet_count_q <= '0;
+    end else if (!quiet) begin
+      quiet_count_q <= quiet_count_q + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       armed_q       <= 1'b0;
       acknowledge_q <= 1'b0;
     end else begin
-      if (!request_sync) begin
+      if (quiet && !request_sync) begin
         armed_q <= 1'b1;
       end
       if (reg_valid) begin

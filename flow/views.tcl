@@ -35,6 +35,10 @@ read_spef $views/spef/[dict get $names $corner].spef
 # The model's constraints leave out set_driving_cell, which would count the
 # slow library's port driver into every arc. The functional model keeps its
 # old name, and the scan model is named after its mode.
+#
+# The writer leaves the derate out of delay arcs and clock tree paths, and
+# keeps hold arcs that a false path between clocks removes. The hand-off
+# script (scripts/handoff.py) corrects both from the block's constraints.
 set ::clock_tree_built 1
 read_sdc $views/sdc/model_$mode.sdc
 set_propagated_clock [all_clocks]

@@ -271,11 +271,6 @@ def clock_ports(sdc_path):
     return sources
 
 
-def primary_clocks(sdc_path):
-    reader = SdcReader(sdc_path, helpers=(HELPER,)).read()
-    return {command.option("-name") for command in reader.commands if command.name == "create_clock"}
-
-
 def run_session(files, mode, corner, folder):
     sdc = folder / f"model_{mode}.sdc"
     # The model's tables start at no external load, so the session reads its
@@ -416,14 +411,12 @@ def check_timing(report, files, jobs, keep):
         except (ViewError, OSError, subprocess.SubprocessError) as error:
             report.item(False, f"timing {label}: cannot run: {error}")
             continue
-        # A model's clock tree paths stop at the registers of the clock on its
-        # pin, and leave out those behind a divider.
+        # A model's clock tree paths reach every register behind its clock pin,
+        # those of the divided clocks included.
         figures = []
-        primary = primary_clocks(files[f"model sdc {mode}"])
         for clock, tree in sorted(trees.items()):
-            if clock in primary:
-                for kind in ("tree_early", "tree_late"):
-                    measured.setdefault((clocks[clock], "rise", kind), []).append((clock, tree[kind]))
+            for kind in ("tree_early", "tree_late"):
+                measured.setdefault((clocks[clock], "rise", kind), []).append((clock, tree[kind]))
             figures.append(f"{clock} {tree['sinks']} sinks, {tree['tree_early']:.3f} to {tree['tree_late']:.3f}, "
                            f"mean {tree['tree_mean']:.3f}")
         compare_timing(report, label, measured, arcs, clocks)

@@ -4,7 +4,6 @@
 
 set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corners {
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
@@ -14,9 +13,12 @@ set corners {
 # Design
 # --------------------------------------------------------------------------
 
+# The platform's libraries, which the layout flow, the model writer and
+# sign-off read. The kit's own copies are a later revision (0.1.4 against
+# 0.1.3), which moves the setup of the ports by up to 147 ps.
 lassign [dict get $corners $::env(VIEWS_CORNER)] cells sram
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
-read_liberty $kit/sg13g2_sram/lib/$sram.lib
+read_liberty $platform/lib/$cells.lib
+read_liberty $platform/lib/$sram.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$macro.lef

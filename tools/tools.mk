@@ -105,7 +105,13 @@ run-eco:
 	rm -rf $(ECO_DIR)
 	mkdir -p $(dir $(ECO_DB))
 	cp $(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(dir $(ECO_DB))
-	$(STAGE_FLOW) WORK_HOME=$(ECO_DIR) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	echo "source $(PROJECT)/$(SDC)" >$(dir $(ECO_DB))/eco.sdc
+	for corner in slow fast; do \
+	  $(STAGE_FLOW) WORK_HOME=$(ECO_DIR) CORNERS=$$corner \
+	    run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$corner || exit 1; \
+	done
+	$(STAGE_FLOW) WORK_HOME=$(ECO_DIR) CORNERS=slow ECO_CHECK_ONLY=1 \
+	  run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check_slow
 
 .PHONY: run-final
 run-final:

@@ -2,8 +2,16 @@
 # eco.tcl : repair of the routed design on extracted wires
 # ==========================================================================
 
+# The stage runs once for each corner, with that corner's libraries alone.
+# With both loaded, a divided clock takes the slow corner's latency up to its
+# divider at the fast corner too: the group outputs then showed a hold miss
+# of 63 ps that a session of the fast corner alone, as sign-off times it,
+# measures as 60 ps of slack. A last run of the slow corner repairs nothing
+# and only checks what the fast run changed.
+# The router's 5_route.sdc names the slow library in set_driving_cell, so
+# each run reads the project's constraints (eco.sdc) instead.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route.odb eco.sdc
 source $::env(FLOW_DIR)/modes.tcl
 
 # The timer takes extracted wires only through a SPEF file
@@ -62,7 +70,8 @@ proc repair_loads {} {
 # The reroute of a round can lengthen a net that no repair touched
 # (rebuffer16615, from 210 to 320 fF around an SRAM), so rounds go on while
 # the load repair still finds work, three at most.
-for {set round 1} {$round <= 3} {incr round} {
+set rounds [expr {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY) ? 0 : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   set changed [repair_loads]

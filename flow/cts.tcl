@@ -324,6 +324,20 @@ proc delay_chain {name from pins masters x y} {
   return $net
 }
 
+# The output net of the last cell of a chain built by delay_chain
+proc delay_chain_end {name} {
+  set last ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${name}_(\\d+)\$" [$inst getName] -> index] && ($last eq "" || $index > [lindex $last 0])} {
+      set last [list $index $inst]
+    }
+  }
+  if {$last eq ""} {
+    error "no cell of the chain $name"
+  }
+  [[lindex $last 1] findITerm X] getNet
+}
+
 # The tree builder balances the divider registers with the core sinks, which
 # puts the divided trees a whole core latency late. Their clock pins, and
 # the shift-mode taps that stand in for them, move to a tap of their own at
@@ -378,6 +392,200 @@ foreach inst $idle {
   }
 }
 puts "Early tap: [llength $early_pins] clock pins, [llength $idle] idle leaf buffers removed"
+
+# ==========================================================================
+# Tree roots balanced
+# ==========================================================================
+
+# The builder's insertion moves with every netlist. One bridge change of a
+# few registers put the half tree 0.74 ns ahead of the core tree at placement
+# estimates (0.32 ns before it), beyond the 0.6 ns of skew allowed at the
+# crossings. The median sink arrival of each tree is therefore measured at
+# the slow corner, and delay cells at the root of each tree that comes early
+# bring it to the latest one's. The shift-mode fabric tree follows the core
+# tree, measured through its tap. The routed trees came out at 0.91 to 0.93
+# of these estimates.
+proc clock_sinks {root} {
+  set sinks {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+        continue
+      }
+      if {![regexp {^sg13g2_(buf|inv|dlygate4sd\d|slgcp|lgcp)_\d+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {iterm} {
+  set pin [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+  set late ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {(\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+      continue
+    }
+    set time [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+    if {$late eq "" || $time > $late} {
+      set late $time
+    }
+  }
+  $paths finish
+  if {$late eq ""} {
+    error "no clock arrives at [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  }
+  return $late
+}
+
+# {median latest} of the sink arrivals below a net
+proc sink_arrivals {root} {
+  set times [lsort -real [lmap iterm [clock_sinks $root] { late_arrival $iterm }]]
+  if {![llength $times]} {
+    error "no sinks below [$root getName]"
+  }
+  list [lindex $times [expr {[llength $times] / 2}]] [lindex $times end]
+}
+
+proc tree_medians {roots fabric_mux forward_parents} {
+  estimate_parasitics -placement
+  set medians [dict create]
+  dict for {tree root} $roots {
+    if {$tree ne "fabric"} {
+      lassign [sink_arrivals $root] median latest
+      dict set medians $tree $median
+      if {$tree eq "core"} {
+        dict set medians core_latest $latest
+      }
+    }
+  }
+  set tap_offset [expr {[late_arrival [$fabric_mux findITerm A1]] - [late_arrival [$fabric_mux findITerm A0]]}]
+  set fabric_root [[$fabric_mux findITerm X] getNet]
+  dict set medians fabric [expr {[lindex [sink_arrivals $fabric_root] 0] + $tap_offset}]
+  dict for {group parent} $forward_parents {
+    dict set medians g$group [lindex [sink_arrivals [[$parent findITerm X] getNet]] 0]
+  }
+  return $medians
+}
+
+set_propagated_clock [all_clocks]
+set fabric_mux [the_instance u_clkrst/u_fabric_mux/u_cell]
+if {[[[[$fabric_mux findITerm A1] getNet] getFirstOutput] getInst] ne [the_instance u_clkrst/u_fabric_tap/u_cell]} {
+  error "the fabric tap does not drive A1 of the fabric clock mux"
+}
+set balance_roots [dict create core [delay_chain_end clk_core_delay]]
+foreach tree {half quarter} {
+  dict set balance_roots $tree [[[the_instance u_clkrst/u_${tree}_mux/u_cell] findITerm X] getNet]
+}
+dict set balance_roots fabric [$fabric_pin getNet]
+
+# Each group's output registers and forwarded clock hang high in their
+# tree, ahead of the gated branches, while the port budgets count from the
+# tree's median. Their parent buffer is held back to that median too.
+set balance_pins [dict create fabric [list $fabric_pin]]
+set forward_parents [dict create]
+set forward_trees {0 half 1 half 2 quarter 3 quarter}
+for {set group 0} {$group < 4} {incr group} {
+  set parent [sta::sta_to_db_inst [lindex $forward_cells [expr {3 * $group}]]]
+  if {![string match g${group}_forward* [$parent getName]]} {
+    error "[$parent getName] is not the forward parent of group $group"
+  }
+  dict set forward_parents $group $parent
+  dict set balance_pins g$group [list [$parent findITerm A]]
+}
+
+# Nominal delays at slow with a light load, largest first
+set balance_cells {
+  sg13g2_dlygate4sd3_1 0.60
+  sg13g2_dlygate4sd2_1 0.33
+  sg13g2_dlygate4sd1_1 0.25
+  sg13g2_buf_1         0.10
+}
+set balance_step 0.05
+
+# The core tree is held back at most until its latest sink arrives at
+# 2.78 ns, which routes to about 2.58 ns against the insertion limit of 2.7.
+set core_latest 2.78
+set balance_added 0
+for {set round 0} {$round < 12} {incr round} {
+  set medians [tree_medians $balance_roots $fabric_mux $forward_parents]
+  puts "Tree medians at slow, round $round: [dict map {tree time} $medians { format %.3f $time }]"
+  set target [tcl::mathfunc::max [dict get $medians core] [dict get $medians half] [dict get $medians quarter]]
+  set changed 0
+  foreach tree {core half quarter fabric g0 g1 g2 g3} {
+    if {$tree eq "core"} {
+      set deficit [expr {min($target - [dict get $medians core], $core_latest - [dict get $medians core_latest])}]
+    } elseif {$tree eq "fabric"} {
+      set deficit [expr {[dict get $medians core] - [dict get $medians fabric]}]
+    } elseif {[dict exists $balance_pins $tree]} {
+      set group [string index $tree 1]
+      set deficit [expr {[dict get $medians [dict get $forward_trees $group]] - [dict get $medians $tree]}]
+    } else {
+      set deficit [expr {$target - [dict get $medians $tree]}]
+    }
+    if {$deficit < $balance_step} {
+      continue
+    }
+    set master ""
+    foreach {cell delay} $balance_cells {
+      if {$delay <= $deficit + 0.03} {
+        set master $cell
+        break
+      }
+    }
+    if {$master eq ""} {
+      continue
+    }
+    if {[dict exists $balance_pins $tree]} {
+      set pins [dict get $balance_pins $tree]
+      set root [[lindex $pins 0] getNet]
+    } else {
+      set root [dict get $balance_roots $tree]
+      set pins {}
+      foreach iterm [$root getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend pins $iterm
+        }
+      }
+    }
+    set driver [[$root getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    if {[string match g* $tree]} {
+      lassign [[[lindex $pins 0] getInst] getLocation] x y
+    }
+    set end [delay_chain clk_balance_${tree}_$round $root $pins [list $master] \
+      [expr {$x / double($dbu) + 4.0}] [expr {$y / double($dbu) + $row}]]
+    if {[dict exists $balance_roots $tree]} {
+      dict set balance_roots $tree $end
+    }
+    incr balance_added
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "Tree balance: $balance_added delay cells at the tree roots"
 
 # ==========================================================================
 # Port buffers
@@ -508,7 +716,7 @@ proc ::repair_clock_inverters {args} {
 detailed_placement
 set held [concat $port_cells $cluster $gates]
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(early|core_delay|fabric_tap)_\d+$} [$inst getName]]} {
+  if {[regexp {^clk_(early|core_delay|fabric_tap|balance_[a-z0-9]+_\d+)_\d+$} [$inst getName]]} {
     lappend held $inst
   }
 }

@@ -76,10 +76,11 @@ proc load_session {} {
     set corner $::env(TIMING_CORNER)
     set views [dict get $::timing_corners $corner]
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
-    read_liberty $kit/sg13g2_sram/lib/${::timing_macro}_[dict get $views sram].lib
+    # The platform's libraries, as the layout flow and sign-off read them,
+    # rather than the kit's later revision
+    read_liberty $platform/lib/sg13g2_stdcell_[dict get $views stdcell].lib
+    read_liberty $platform/lib/${::timing_macro}_[dict get $views sram].lib
 
     set design $::env(TIMING_DESIGN)
     if {[file extension $design] eq ".odb"} {

@@ -46,6 +46,13 @@ report_routed "Routed design"
 # placed and routed again. The fill goes back in afterwards.
 set cap_margin 15
 
+# Sign-off's setup slack at slow came out 0.5 ns under this stage's (0.210
+# against 0.711 ns). Its worst path ran through a nand4_1 and two inv_1
+# driving 66 to 243 fF with slews of 1.2 to 1.6 ns, within the library's
+# limit, which the maximum RC rules lengthen most. The load repair here
+# therefore holds data slews to 1 ns.
+set_max_transition 1.0 [current_design]
+
 # Cells that one load repair added or resized
 proc cell_masters {} {
   set masters [dict create]

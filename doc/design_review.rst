@@ -108,7 +108,10 @@ The following table lists the findings of the first review. Runs named
      - medium
      - Fills of one pin return in request order, and pins may interleave.
      - ``+test=fill_order``
-     - passed, bench at ``c761944``
+     - passed. Until the bench of run r11 the out-of-order word was queued
+       but never offered, because the offer check held back every word
+       whose slot was still open. It is now offered, and a copy of
+       ``sds_fill`` that takes any open slot fails the run.
    * - DR-9
      - A fill requested before a core reset and returned after it counts as
        the first fill of the new pattern and shifts every later slice by one.

@@ -674,8 +674,20 @@ module namaka_sds_tb;
     return 1'b0;
   endfunction
 
+  // An injected word is accepted only as the oldest open slot of its pin,
+  // or with none open, as the slot of a request taken before it is checked
+  function automatic bit could_match(int p, logic [11:0] a);
+    if (pending[p].size() > 0) return pending[p][0].addr == a;
+    if (allowance[p] > 0 && a == slot_addr(p, int'(requested[p] % SLOTS))) return 1'b1;
+    return req_valid === 1'b1 && req_addr == a;
+  endfunction
+
+  // The forced slot is held back until the slot after it is requested, so
+  // that the out-of-order word is offered whatever the request order
   function automatic bit pin_blocked(int p);
-    return pin_stall[p] || pin_allow[p] == 0;
+    if (pin_stall[p] || pin_allow[p] == 0) return 1'b1;
+    if (p != forced_ooo_pin || pending[p].size() != 1) return 1'b0;
+    return addr_slot(pending[p][0].addr) == forced_ooo_slot;
   endfunction
 
   task automatic controller_reset();
@@ -831,7 +843,7 @@ module namaka_sds_tb;
 
     maybe_inject();
     if (injected.size() > 0 && injected[0].due <= core_edge) begin
-      if (!forbidden(addr_pin(injected[0].addr), injected[0].addr)) begin
+      if (!could_match(addr_pin(injected[0].addr), injected[0].addr)) begin
         offer(injected[0], 1'b1, addr_pin(injected[0].addr));
         return;
       end
@@ -1185,6 +1197,25 @@ module namaka_sds_tb;
     for (int k = 0; k < 8; k++) write_reg(addr_chain_len(g, k), c.chain_len[k]);
   endtask
 
+  // Core cycles left in a run, leaving out wait cycles
+  function automatic longint cycles_left(int g);
+    group_run r;
+    r = runs[g];
+    if (r == null) return 0;
+    return (longint'(r.cfg.loads - r.load) * (r.cfg.shift_len + r.cfg.capture) - r.position) * group_period(g);
+  endfunction
+
+  // A group that ended a few core cycles ago can still be busy, and one
+  // that ends while the write crosses may take the START
+  function automatic bit start_unsure(logic [3:0] mask);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!mask[g]) continue;
+      if (runs[g] == null && core_edge <= end_edge[g] + 30) return 1'b1;
+      if (runs[g] != null && !broken[g] && cycles_left(g) < 64) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Arms the monitors of idle groups, then writes START
   task automatic start_groups(logic [3:0] mask);
     ahb_result_t   r;
@@ -1192,10 +1223,7 @@ module namaka_sds_tb;
     logic [3:0]    armed;
     int unsigned   saved[PINS];
 
-    // BUSY falls a few core cycles after the last group cycle
-    for (int g = 0; g < GROUPS; g++) begin
-      while (mask[g] && runs[g] == null && core_edge <= end_edge[g] + 30) @(posedge clk_core);
-    end
+    while (start_unsure(mask)) @(posedge clk_core);
     armed = '0;
     foreach (saved[p]) saved[p] = streams.next_slice[p];
     for (int g = 0; g < GROUPS; g++) begin
@@ -1847,6 +1875,19 @@ module namaka_sds_tb;
     check_fail_counts();
     clear_underrun(4'hF);
     check_status("after clearing UNDERRUN");
+
+    // Runs held in wait cycles at their start
+    note("groups 0 and 3 wait for their first slices");
+    configure(0, cfg_uniform(64, 1, 1, 64));
+    configure(3, cfg_uniform(64, 1, 1, 64));
+    pin_allow[0]  = 0;
+    pin_allow[24] = 0;
+    start_groups(4'b1001);
+    wait_core(2400);
+    check_status("groups 0 and 3 held at their start");
+    pin_allow[0]  = -1;
+    pin_allow[24] = -1;
+    wait_idle(4'b1001);
     strict_no_underrun[0] = 1'b0;
     strict_no_underrun[3] = 1'b0;
     final_checks();

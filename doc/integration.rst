@@ -17,8 +17,8 @@ Interface Specification, and its architecture and budgets in the
 Namaka-SDS Specification. This datasheet gives what the top needs to place,
 supply, clock, connect and time the macro.
 
-Each figure names the run that made it. Runs r08 and r09 built the same
-layout, file for file, from the same flow.
+Each figure names the run that made it. Run r11 built the layout of the
+release candidate.
 
 1.1 Hand-off files
 ------------------
@@ -112,12 +112,12 @@ what the block leaves. The following table gives the block's share.
 ====================================  ==================================  ==========================
 figure                                value                               run
 ====================================  ==================================  ==========================
-power in the workload                 28.75 mW, estimate                  r08
-static IR drop of the block, VDD      2.51 mV (0.21% of the supply,       r08
-                                      7% of the limit), estimate
-static IR drop of the block, VSS      1.61 mV (0.13% of the supply),      r08
+power in the workload                 29.45 mW, estimate                  r11
+static IR drop of the block, VDD      1.95 mV (0.16% of the supply,       r11
+                                      5% of the limit), estimate
+static IR drop of the block, VSS      1.61 mV (0.13% of the supply),      r11
                                       estimate
-left to the top, a rail               33.9 mV (2.8% of the supply),       r08
+left to the top, a rail               34.0 mV (2.8% of the supply),       r11
                                       estimate
 ====================================  ==================================  ==========================
 
@@ -152,16 +152,16 @@ against the block's registers behind them. The port budgets of section 6
 count from the mean arrival of the block's clock at its port registers. The
 following table gives the clock latency of the block's registers from the
 clock pin in mode ``func``, earliest to latest with the mean, from the
-layout of run r08. The earliest core sinks are the two divider
+layout of run r11. The earliest core sinks are the two divider
 registers, which sit on an early tap of the core tree by design.
 
 =================  =======  ============================  ============================
 tree               sinks    slow (ns)                     fast (ns)
 =================  =======  ============================  ============================
-core               7,841    0.081 to 2.324, mean 1.973    0.038 to 1.083, mean 0.869
-half-rate          1,385    1.481 to 1.939, mean 1.697    0.643 to 0.822, mean 0.727
-quarter-rate       1,384    1.900 to 2.485, mean 2.204    0.824 to 1.125, mean 0.967
-fabric (``hclk``)  78       0.856 to 1.079, mean 0.989    0.359 to 0.459, mean 0.419
+core               7,845    0.082 to 2.628, mean 2.337    0.038 to 1.136, mean 1.010
+half-rate          1,385    2.342 to 2.758, mean 2.559    1.002 to 1.176, mean 1.091
+quarter-rate       1,384    2.242 to 2.822, mean 2.568    0.983 to 1.248, mean 1.124
+fabric (``hclk``)  78       0.484 to 0.609, mean 0.565    0.203 to 0.260, mean 0.241
 =================  =======  ============================  ============================
 
 4.3 Forwarded clocks
@@ -172,15 +172,15 @@ groups 0 and 1 and a quarter for groups 2 and 3. The functional models hold
 no arc from ``clk_core`` to these pins, so the top adds their insertion as
 the source latency of its generated clocks at each corner. The following
 table gives the arrival of the rising edge at each ``gN_sclk`` pin from
-``clk_core``, earliest and latest, in the layout of run r08.
+``clk_core``, earliest and latest, in the layout of run r11.
 
 ===========  ===============  ===============
 pin          slow (ns)        fast (ns)
 ===========  ===============  ===============
-``g0_sclk``  1.825 to 2.061   0.775 to 0.883
-``g1_sclk``  1.809 to 2.043   0.769 to 0.877
-``g2_sclk``  2.192 to 2.497   0.945 to 1.093
-``g3_sclk``  2.194 to 2.499   0.946 to 1.093
+``g0_sclk``  2.621 to 2.901   1.123 to 1.245
+``g1_sclk``  2.620 to 2.900   1.123 to 1.244
+``g2_sclk``  2.531 to 2.801   1.105 to 1.225
+``g3_sclk``  2.525 to 2.795   1.101 to 1.221
 ===========  ===============  ===============
 
 In scan test the forwarded clocks pass ``clk_core`` undivided, and the scan
@@ -196,19 +196,17 @@ edge inside the window that follows (Interface Specification, section 4.1).
 The block samples ``gN_resp`` at the rising edge of its group clock that
 ends each shift cycle.
 
-The following table gives the alignment at the block's pins, as the time by
-which the outputs follow ``gN_sclk``, each taken midway between its early
-and late arrival.
+The following table gives the alignment at the block's pins, as the
+largest time by which an output of a group follows its ``gN_sclk``, each
+arrival taken midway between early and late. The range runs over the four
+groups, in mode ``func``.
 
-==========================  =========================  ========================  ===========================
-run                         slow                       fast                      note
-==========================  =========================  ========================  ===========================
-r04                         0.73 to 0.86 ns            0.29 to 0.36 ns           missed, hold cells on outputs
-the build of this work      0.16 to 0.55 ns            0.07 to 0.22 ns           group 2 over 0.5 ns at slow
-tree
-release                     (figure from the release   (figure from the release
-                            run)                       run)
-==========================  =========================  ========================  ===========================
+=====  ======================  ======================  ==============================
+run    slow                    fast                    note
+=====  ======================  ======================  ==============================
+r04    0.73 to 0.86 ns         0.29 to 0.36 ns         missed, hold cells on outputs
+r11    0.233 to 0.360 ns       0.094 to 0.149 ns       met, worst on ``g2_stim_oe[2]``
+=====  ======================  ======================  ==============================
 
 The 14 pins of a group lie together on 11 um of the east edge, with
 ``gN_sclk`` among its nine outputs (section 2.2). The top keeps the
@@ -271,9 +269,10 @@ follows.
    with the reset of the pattern-memory controller, in either order. The
    core side leaves reset on the second ``clk_core`` edge of its
    synchronizer, raises ``fill_ready`` and starts the dividers.
-#. Until the core side has seen the fabric's request level low after its
-   own reset, the bridge answers every access with ERROR. Accesses then
-   complete with OKAY.
+#. Until the core side has seen the fabric's request level low, no
+   earlier than 12 core cycles (102 ns) after its own reset is released,
+   the bridge answers every access with ERROR and does nothing. Accesses
+   then complete with OKAY.
 
 Either reset may be asserted alone at any time. While ``rst_core_n`` is
 asserted, ``fill_ready``, ``req_valid`` and every group output are 0 and
@@ -300,7 +299,7 @@ following lengths.
 ===========  ==================================  =========
 chains       flops a chain                       run
 ===========  ==================================  =========
-0 to 7       1,334 or 1,335                      r04, r08
+0 to 7       1,335 or 1,336                      r11
 ===========  ==================================  =========
 
 One load of a 1,335-flop chain at 25 MHz takes 53.4 us. In functional use
@@ -326,6 +325,14 @@ one corner and mode at a time. They hold the following.
   ``rst_core_n`` (its recovery and removal), the arc from ``clk_core`` to
   each ``gN_sclk``, and the arc from ``rst_core_n`` to ``fill_ready``.
 
+The models carry the block's own on-chip variation. Its constraints derate
+cell and net delays by 0.95 early and 1.05 late, and the models hold the
+derated figures in every arc: the model writer applies the derate to
+setup, hold, pulse width and period, and ``make handoff`` multiplies the
+writer's delay arcs and clock tree paths by the same factors, which the
+writer leaves out. The top must therefore not derate the macro's arcs
+again (``set_timing_derate`` of 1.0 on the cell ``namaka_sds``).
+
 9.2 What the models leave out
 -----------------------------
 
@@ -340,37 +347,33 @@ datasheet supply.
 * ``haddr[1:0]``, ``haddr[31:12]``, ``htrans[0]`` and ``hwdata[31:16]``,
   which the block does not read.
 
-The functional models also keep a hold arc on ``test_si[0]``, related to
-``hclk``, which the block does not check, because its chain starts on the
-fabric tree and the crossing's exception removes hold there. The model
-writer leaves out exceptions with ``-to``, so this arc is stricter than the
-block.
+The model writer keeps a hold arc on ``test_si[0]``, related to ``hclk``,
+which the block does not check, because its chain starts on the fabric
+tree and the false path from ``core_clk`` to ``fabric_clk`` removes hold
+there. ``make handoff`` leaves that arc out, and the model's header says
+so.
 
 9.3 Accuracy
 ------------
 
 The project's view check times the routed block with the SPEF of each
-corner and compares every model figure with the block's own. A figure
-passes within 25 ps or 2% of the block's, whichever is larger. The following table gives the
-model less the block in mode ``func`` (layout of run r08).
+corner, with the same libraries as the flow and sign-off, and compares
+every model figure with the block's own. A figure passes within 25 ps or 2%
+of the block's, whichever is larger. The following table gives the model
+less the block in the layout of run r11.
 
-==========================  ============================  ============================
-figure                      slow (ps)                     fast (ps)
-==========================  ============================  ============================
-setup of inputs             -93 to -23                    -55 to -10
-hold of inputs              -43 to -22                    -25 to -13
-earliest clock-to-output    +127 to +274                  +58 to +122
-latest clock-to-output      -265 to -127                  -116 to -58
-latest clock tree path      -76 (``hclk``) to +14         -39 (``hclk``) to -35
-==========================  ============================  ============================
+==========================  ==================  ==================
+figure                      slow (ps)           fast (ps)
+==========================  ==================  ==================
+setup of inputs             -1.8 to +0.8        -1.2 to +0.5
+hold of inputs              -4.2 to +5.7        -4.0 to +0.6
+earliest clock-to-output    -0.8 to +4.4        -0.3 to +1.8
+latest clock-to-output      -3.5 to +4.2        -2.9 to +2.2
+clock tree paths            -3.2 to 0.0         -3.1 to +0.3
+==========================  ==================  ==================
 
-Every difference of a port arc lies on the optimistic side for the top.
-The differences match a model that takes one clock latency, midway between
-early and late, where the block uses the early latency for setup and the
-late one for hold, and output arcs without the block's 5% derate. The check
-fails on these models. Until the models agree, the top must keep at least
-these differences as margin at the macro pins. Mode ``shift`` shows the
-same pattern, with up to 152 ps on the setup of ``test_se`` at slow.
+These are mode ``func``. Mode ``shift`` lies within the same 6 ps, and all
+933 figures of ``func`` and 954 of ``shift`` pass at both corners.
 
 9.4 The top's constraints
 -------------------------
@@ -395,5 +398,4 @@ typical-only power data and are estimates. All timing figures use the
 SRAMs' slow and fast Liberty views, and the kit characterizes the SRAM's
 fast view at -55 C against the cells' -40 C.
 
-The timing models do not yet agree with the routed block within the view
-check's tolerance (section 9.3), and this stays open.
+The timing models agree with the routed block within 6 ps (section 9.3).

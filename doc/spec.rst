@@ -548,6 +548,18 @@ after the core sinks over the crossing registers.
 Skew within each clock is at most 0.6 ns over register pairs that share a
 timing path.
 
+The tree builder's insertion moves with the netlist, by up to 0.4 ns
+between two builds that differed in a few registers, so no fixed root delay
+holds these bounds. After the trees are built, the flow measures the median
+sink arrival of the core, half-rate and quarter-rate trees at the slow
+corner on placement estimates, and puts delay cells at the roots of the
+early trees until every median lies within 0.05 ns of the latest one. The
+core tree is held back only until its latest sink reaches 2.78 ns on these
+estimates, which routes to about 2.58 ns against the limit of 2.7 ns. The
+shift-mode fabric tap is brought to the core median, and each group's
+output registers with the clock gate of its ``gN_sclk`` to the median of
+their tree, because the port budgets count from the tree's mean arrival.
+
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``sds_clkgate``, with their
 test enable on ``test_se``. The forwarded clock of each group comes from such
 a gate on the group clock. The gate and the nine output registers of the

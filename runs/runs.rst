@@ -23,10 +23,13 @@ r06    34bc459   sign-off            +0.774       0          +0.030    \-       
 r07    6469a2a   sign-off            +0.769       0          +0.073    \-          0          1,046,902     r07_closure_trials.rst
 r08    dedd8af   sign-off            +0.906       0          +0.071    \-          0          1,046,100     r08_clean_signoff.rst
 r09    20f0485   sign-off            +0.906       0          +0.071    \-          0          1,046,100     r09_closing_signoff.rst
+r10    90e3b03   sign-off            +0.210       0          +0.073    \-          0          1,063,300     r10_tree_balance.rst
+r11    05b2ade   sign-off            +0.937       0          +0.073    \-          0          1,068,900     r11_release_candidate.rst
 =====  ========  ==================  ===========  =========  ========  ==========  =========  ============  ===========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
 scan insertion, and from r02 on that of the layout at the stage reached. The
 SRAMs add 1,200,819 um2. From r02 on, slack is the worst over both modes and
 both corners, r04's from sign-off on extracted wires, and DRC counts the
-router's markers.
+router's markers. The row of r10 gives the whole sign-off of its run 6,
+whose layout run 8 of the same record changed before r11.

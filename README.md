@@ -9,9 +9,9 @@ Responses are compared under a mask, and per-pin fail counters are read over
 a 32-bit AHB-Lite slave at 50 MHz. The block is built flat in IHP SG13G2 as
 one level, `namaka_sds`, and handed to the ASIC top as a hard macro.
 
-![Routed layout of namaka_sds, run r09](runs/layout.png)
+![Routed layout of namaka_sds, run r11](runs/layout.png)
 
-The routed block of run r09, without its wires and grid: two columns of
+The routed block of run r11, without its wires and grid: two columns of
 four SRAMs in the north with the bank channels between facing pairs, logic
 to the south and east, and the keep-out (hatched) at the northeast corner.
 The fill and request ports lie on the west edge, AHB-Lite on the south
@@ -20,76 +20,73 @@ layout is in [runs/density.png](runs/density.png).
 
 ## Status
 
-Run r09 (`SIGNOFF_ARGS=--record make signoff` from a clean clone at commit
-`20f0485`) gave **SIGNOFF PASS**, and every own timing, scan, four-state and
-floorplan script passed. `make signoff` still exits with a failure, because
-the project's view check fails (below). All figures below come from that run unless the
-table names another. The layout of r09 is the same, file for file, as that
-of run r08 (commit `dedd8af`), since the flow repeats exactly.
+Run r11 (`SIGNOFF_ARGS=--record make signoff` from a clean clone at commit
+`05b2ade`) gave **SIGNOFF PASS**, and every own script passed, so
+`make signoff` exits with success. `signoff/pending` is empty. All figures
+below come from that run unless the table names another.
 
 Closed:
 - slack, load, slew and fanout limits, port buffers, clock trees, DRC,
   LVS, antennas, IR drop, equivalence, crossings, gate simulation,
   coverage and mutants in the sign-off command, in both modes at both
   corners;
-- the project's own scripts: group outputs against their forwarded clocks
-  (worst 0.320 ns against 0.5 ns), insertion delay, skew within each clock,
-  core-to-divided skew with its list of exceptions (none between these
-  clocks), the scan flush of all eight chains of the routed netlist, the
-  four-state check of the RTL and of the routed netlist, and the floorplan
-  and scan targets (22 of 22); the scan flush, four-state, crossing-skew,
-  floorplan and view checks were each seen to fail on a bad input
-  (runs r07 and r09);
+- the bridge's reset race (Namaka-SDS Design Review, row V-1): a write
+  taken in the few `hclk` cycles after a core reset begins is answered
+  ERROR and no longer performed; `+test=reset_access` passes and its sweep
+  runs inside `+test=core_reset`;
+- clock trees that hold their balance when the netlist changes: the tree
+  step measures each tree after the build and holds back the early ones
+  at their roots (runs/r10_tree_balance.rst);
+- the project's own scripts: group outputs against their forwarded clocks,
+  insertion delay, skew within each clock, core-to-divided skew with its
+  list of exceptions (none between these clocks), the scan flush of all
+  eight chains of the routed netlist, the four-state check of the RTL and
+  of the routed netlist, the floorplan and scan targets (22 of 22), and the
+  view check (18 of 18), each seen to fail on a bad input;
 - hand-off views in [handoff/](handoff): abstract LEF, Liberty models for
-  `func` and `shift` at slow and fast, and the top's constraints by mode,
-  held equal to the rebuilt ones by the sign-off's `rebuilt` check; GDS,
-  netlist and SPEF are rebuilt by `make views`;
+  `func` and `shift` at slow and fast, within 6 ps of the routed block's
+  own timing, and the top's constraints by mode, held equal to the rebuilt
+  ones by the sign-off's `rebuilt` check; GDS, netlist and SPEF are rebuilt
+  by `make views`;
 - the integration notes for the ASIC top in
   [doc/integration.rst](doc/integration.rst).
 
-Open (each in `signoff/pending` as a row of the project's own):
-- `reset_access`: the testbench run `+test=reset_access` fails on the RTL.
-  A write whose address phase comes 7 to 19 ns after a short core reset
-  (1.3 to 16.3 ns) begins is answered ERROR and still performed, where the
-  Interface Specification, section 5.3, has it do nothing. A fix in the
-  bridge (commit `a59d91c`) passed the bench, but its netlist moved the
-  trees and missed the core-to-half crossing skew (0.79 ns), so it was taken
-  back (Namaka-SDS Design Review, row V-1). The run is not in the bench's
-  list of twelve, which it would fail.
-- `check_views`: the Liberty models lie up to 274 ps on the optimistic side
-  of the routed block's own timing (clock-to-output of `fill_ready`, `func`,
-  slow), beyond the view check's tolerance of 25 ps or 2%. The models carry
-  one clock latency and no 5% derate, so the top must keep that margin
-  (Integration Notes, section 9.3).
-- Two mutants survive, 7 and 10, each a lost reset that no port shows in
-  functional use, which the sign-off's proof left undecided. The score is
-  28 of 30 (93.3%) against a bar of 85%.
+Open:
+- Three mutants survive, 7, 10 and 29, which the sign-off's proof left
+  undecided. 7 and 10 are registers without reset whose value no port
+  shows in functional use. 29 reloads the request address while
+  `req_valid` is low and restarts the pin order, both of which the
+  Interface Specification leaves free, so no test at the ports can tell
+  it apart. These are argued, not proved. The score is 27 of 30 (90%)
+  against a bar of 85%.
+- The release run (`signoff run --release`) and the tag `v1.0` follow
+  this run.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures of run r09.
+figures of run r11.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, both modes | slack >= 0 | +0.906 ns | sign-off |
-| hold, slow and fast, both modes | slack >= 0 | +0.071 ns | sign-off |
-| core insertion delay | <= 2.7 ns | 2.239 ns (slow) | own script |
-| divided insertion delay from the core root | <= 3.2 ns | half 1.873, quarter 2.383 ns (slow) | own script |
-| skew within each clock | <= 0.6 ns | 0.402 ns (core, `shift`, slow) | own script |
-| core to divided skew over crossing registers | <= 0.6 ns | 0.589 ns (core to half, `shift`, slow) | own script |
-| group outputs against `gN_sclk` | <= 0.5 ns | 0.320 ns (slow) | own script |
-| static IR drop per rail | <= 3% | 0.21% (2.51 mV), estimate | sign-off |
+| setup, slow corner, both modes | slack >= 0 | +0.937 ns | sign-off |
+| hold, slow and fast, both modes | slack >= 0 | +0.073 ns | sign-off |
+| core insertion delay | <= 2.7 ns | 2.561 ns (slow) | own script |
+| divided insertion delay from the core root | <= 3.2 ns | half 2.687, quarter 2.749 ns (slow) | own script |
+| skew within each clock | <= 0.6 ns | 0.216 ns (core, slow) | own script |
+| core to divided skew over crossing registers | <= 0.6 ns | 0.413 ns (core to quarter, `func`, slow) | own script |
+| group outputs against `gN_sclk` | <= 0.5 ns | 0.360 ns (slow) | own script |
+| timing models against the routed block | 25 ps or 2% | within 6 ps | own script |
+| static IR drop per rail | <= 3% | 0.16% (1.95 mV), estimate | sign-off |
 | drain rate, all groups shifting | >= 375 per 1000 cycles | 375 | bench `test=workload` |
 | fill rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
-| size | about 31,000 cells | 34,279 synthesized (`SLICE_DEPTH` 2) | sign-off |
+| size | about 31,000 cells | 34,268 synthesized (`SLICE_DEPTH` 2) | sign-off |
 | starting utilization | 52% | 52.16% placed | floorplan check |
 | die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | sign-off |
 | DRC, LVS, router markers | none | clean, pass, 0 | sign-off |
 
-The IR figure and the 28.75 mW of power behind it use the SRAMs'
-typical-only power model, so they are estimates. The crossing skew of
-0.589 ns leaves 11 ps to the limit in mode `shift`.
+The IR figure and the 29.45 mW of power behind it use the SRAMs'
+typical-only power model, so they are estimates.
 
 ## Building and testing
 

@@ -60,13 +60,21 @@ without ``hresp``) failed, as they must.
 ===================
 
 The following table compares the run with run r09, the last whole
-sign-off before the bridge fix.
+sign-off before the bridge fix. Slack is the sign-off's, from the worst
+path of each report.
 
 =====================================  ==============  ==============
 figure                                 r09             r11
 =====================================  ==============  ==============
-setup slack, worst mode and corner     +0.906 ns       +0.937 ns
-hold slack, worst mode and corner      +0.071 ns       +0.073 ns
+setup slack, ``func``, slow            +0.906 ns       +0.937 ns
+setup slack, ``func``, fast            +3.132 ns       +3.325 ns
+setup slack, ``shift``, slow           +17.243 ns      +16.483 ns
+setup slack, ``shift``, fast           +18.158 ns      +17.971 ns
+hold slack, ``func``, slow             +0.240 ns       +0.222 ns
+hold slack, ``func``, fast             +0.071 ns       +0.073 ns
+hold slack, ``shift``, slow            +0.240 ns       +0.222 ns
+hold slack, ``shift``, fast            +0.071 ns       +0.073 ns
+capacitance, pins over (sign-off)      0               0
 core insertion, slow                   2.239 ns        2.561 ns
 divided insertion, slow                2.383 ns        2.749 ns
 crossing skew, worst                   0.589 ns        0.413 ns

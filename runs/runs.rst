@@ -25,6 +25,7 @@ r08    dedd8af   sign-off            +0.906       0          +0.071    \-       
 r09    20f0485   sign-off            +0.906       0          +0.071    \-          0          1,046,100     r09_closing_signoff.rst
 r10    90e3b03   sign-off            +0.210       0          +0.073    \-          0          1,063,300     r10_tree_balance.rst
 r11    05b2ade   sign-off            +0.937       0          +0.073    \-          0          1,068,900     r11_release_candidate.rst
+r12    d70e67c   release sign-off    +0.937       0          +0.073    \-          0          1,068,900     r12_release.rst
 =====  ========  ==================  ===========  =========  ========  ==========  =========  ============  ===========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before

@@ -18,12 +18,26 @@ The fill and request ports lie on the west edge, AHB-Lite on the south
 edge and the group ports on the east edge. The cell density of the same
 layout is in [runs/density.png](runs/density.png).
 
+## Release 1.0
+
+The tag `v1.0` marks release 1.0, handed to the ASIC top. Its release run,
+r12 (`SIGNOFF_ARGS=--release make signoff` from a clean clone at commit
+`d70e67c`), gave **SIGNOFF PASS** with the release bars and nothing open,
+and every own script passed (runs/r12_release.rst). The commits from
+`d70e67c` to the tag change only the README and the run records. The
+views are the files of [handoff/](handoff) (abstract LEF, Liberty models of
+`func` and `shift` at slow and fast, the top's constraints by mode), with
+the GDS, the routed netlist and the SPEF of each corner rebuilt by
+`make views` at the tag. The top's integration is described in
+[doc/integration.rst](doc/integration.rst).
+
 ## Status
 
-Run r11 (`SIGNOFF_ARGS=--record make signoff` from a clean clone at commit
-`05b2ade`) gave **SIGNOFF PASS**, and every own script passed, so
-`make signoff` exits with success. `signoff/pending` is empty. All figures
-below come from that run unless the table names another.
+Runs r11 (`SIGNOFF_ARGS=--record make signoff` at commit `05b2ade`) and
+r12 (the release run) built the same layout, file for file, and each gave
+**SIGNOFF PASS** with every own script passing, so `make signoff` exits
+with success. `signoff/pending` is empty. All figures below come from
+these runs, whose figures are equal, unless the table names another.
 
 Closed:
 - slack, load, slew and fanout limits, port buffers, clock trees, DRC,
@@ -42,7 +56,9 @@ Closed:
   list of exceptions (none between these clocks), the scan flush of all
   eight chains of the routed netlist, the four-state check of the RTL and
   of the routed netlist, the floorplan and scan targets (22 of 22), and the
-  view check (18 of 18), each seen to fail on a bad input;
+  view check (18 of 18), each seen to fail on a damaged copy or, for the
+  clock scripts, on the layout of r11 with a tightened limit
+  (`TIMING_LIMIT`);
 - hand-off views in [handoff/](handoff): abstract LEF, Liberty models for
   `func` and `shift` at slow and fast, within 6 ps of the routed block's
   own timing, and the top's constraints by mode, held equal to the rebuilt
@@ -59,13 +75,13 @@ Open:
   Interface Specification leaves free, so no test at the ports can tell
   it apart. These are argued, not proved. The score is 27 of 30 (90%)
   against a bar of 85%.
-- The release run (`signoff run --release`) and the tag `v1.0` follow
-  this run.
+- The kit's extra DRC rules, which the sign-off leaves out above 10,000
+  cells, were not run.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures of run r11.
+figures of runs r11 and r12.
 
 | target | limit | measured | source |
 |---|---|---|---|

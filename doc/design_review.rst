@@ -277,4 +277,4 @@ RTL, which were fixed in the RTL after the freeze.
        answered ERROR and dropped (Interface Specification, section 5.3).
        No crossing is added.
      - ``+test=reset_access``, also run inside ``+test=core_reset``
-     - passed on the RTL
+     - passed, bench of runs r11 and r12

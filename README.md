@@ -24,7 +24,7 @@ The tag `v1.0` marks release 1.0, handed to the ASIC top. Its release run,
 r12 (`SIGNOFF_ARGS=--release make signoff` from a clean clone at commit
 `d70e67c`), gave **SIGNOFF PASS** with the release bars and nothing open,
 and every own script passed (runs/r12_release.rst). The commits from
-`d70e67c` to the tag change only the README and the run records. The
+`d70e67c` to the tag change only documents and run records. The
 views are the files of [handoff/](handoff) (abstract LEF, Liberty models of
 `func` and `shift` at slow and fast, the top's constraints by mode), with
 the GDS, the routed netlist and the SPEF of each corner rebuilt by

@@ -26,7 +26,8 @@ sign-off, recorded with the runs.
 ===========
 
 The following table lists the findings of the first review. Runs named
-``+test=NAME`` are testbench runs, made at ``SLICE_DEPTH`` 2 and 3.
+``+test=NAME`` are testbench runs, made at ``SLICE_DEPTH`` 2, and for
+``+test=coincidence`` and ``+test=workload`` at 3 as well.
 
 .. list-table::
    :header-rows: 1

@@ -111,7 +111,9 @@ are not yet stitched and ``test_so`` is 0.
 The streamer requests slices on the request port. A request is taken on a
 rising ``clk_core`` edge with ``req_valid`` and ``req_ready`` both high.
 Once ``req_valid`` is high, it stays high and ``req_pin`` and ``req_addr``
-stay unchanged until the request is taken. For each pin the slots are
+stay unchanged until the request is taken. While ``req_valid`` is low,
+``req_pin`` and ``req_addr`` hold the last request (0 after core reset), so
+the port does not toggle while idle. For each pin the slots are
 requested in ring order. The order of requests of different pins is free.
 
 A pin is requested only while it belongs to a running group and needs more

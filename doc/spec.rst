@@ -754,9 +754,11 @@ answered ERROR and still performed (Namaka-SDS Design Review, row V-1).
 
 The self-checking testbench is written from the Interface Specification,
 apart from the RTL, and checks the ports against a reference model. Each of
-the following runs is made at ``SLICE_DEPTH`` 2 and 3. Each run also checks
+the following runs is made at ``SLICE_DEPTH`` 2, and ``+test=coincidence``
+and ``+test=workload`` at 3 as well. Each run also checks
 the RTL assertions of the phase rule (section 4.3) and of the divider
-sequence (section 4.2).
+sequence (section 4.2), and the request port's handshake, with the port
+held while ``req_valid`` is low (Interface Specification, section 3.1).
 
 .. list-table::
    :header-rows: 1
@@ -853,5 +855,5 @@ and the floorplan and scan target check.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS outside CI
 and runs the sign-off command and the scripts above. Until one such run
-passes, each miss is listed in ``signoff/pending`` with its figure. None of
-these runs has been made yet.
+passes, each miss is listed in ``signoff/pending`` with its figure. Each run
+is recorded with its commit and figures in the run table of the repository.

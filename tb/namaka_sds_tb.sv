@@ -631,6 +631,7 @@ module namaka_sds_tb;
 
   // Request handshake
   bit          request_held = 1'b0;
+  bit          request_seen = 1'b0;
   logic [4:0]  held_pin = '0;
   logic [11:0] held_addr = '0;
 
@@ -709,6 +710,7 @@ module namaka_sds_tb;
     offer_pin      = -1;
     batch_open     = 1'b0;
     request_held   = 1'b0;
+    request_seen   = 1'b0;
     burst_state    = 0;
   endtask
 
@@ -935,6 +937,11 @@ module namaka_sds_tb;
         fail($sformatf("request for pin %0d at %h withdrawn or changed before it was taken", held_pin, held_addr));
       end
     end
+    if (request_seen && req_valid === 1'b0 && (req_pin != held_pin || req_addr != held_addr)) begin
+      fail($sformatf("idle request port changed from pin %0d at %h to pin %0d at %h", held_pin, held_addr,
+                     req_pin, req_addr));
+    end
+    request_seen = 1'b1;
     request_held = (req_valid === 1'b1) && !req_ready;
     held_pin     = req_pin;
     held_addr    = req_addr;
@@ -944,12 +951,15 @@ module namaka_sds_tb;
     check_reset_levels();
     if (checks_on && !core_in_reset) begin
       if (core_edge > release_edge + 1) check_request_protocol();
+      else request_seen = 1'b0;
       if (req_valid === 1'b1 && req_ready) accept_request();
       if (fill_valid && fill_ready === 1'b1) fill_taken();
       measure_burst();
       drop_history[core_edge % 64] = drop_events;
       if (!(fill_valid && fill_ready !== 1'b1)) choose_offer();
       req_ready <= chance(req_ready_percent);
+    end else begin
+      request_seen = 1'b0;
     end
   end
 

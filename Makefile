@@ -140,6 +140,7 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory formal
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -230,6 +231,7 @@ signoff:
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-views-damage || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
 	exit $$status
 
 # Layout and cell-density pictures of the routed block for runs/
@@ -258,6 +260,12 @@ early: place
 .PHONY: check-floorplan
 check-floorplan: place
 	$(MAKE) --no-print-directory run-check-floorplan
+
+# Proofs of the two lost-reset mutants that sign-off leaves undecided, in
+# functional mode
+.PHONY: formal
+formal:
+	tests/formal/run.sh
 
 # --------------------------------------------------------------------------
 # Housekeeping

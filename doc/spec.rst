@@ -841,6 +841,11 @@ follows.
    * - floorplan and scan targets
      - utilization, keep-out, pin sides, macro orientation, eight chains
        within 5%, routing layers
+   * - proofs of the lost-reset mutants that the sign-off leaves undecided
+       (mutants 7 and 10)
+     - each unit with the mutant equal to the original at its outputs in
+       functional mode, and three broken inputs failing with a
+       counterexample
 
 14.3 Runs
 ---------
@@ -851,7 +856,8 @@ RTL freeze. It then runs the flow through global placement, which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, and proves the last netlist of that flow
 equal to the RTL. It also runs ``signoff run --early`` on the placed design
-and the floorplan and scan target check.
+and the floorplan and scan target check, and the proofs of the lost-reset
+mutants.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS outside CI
 and runs the sign-off command and the scripts above. Until one such run

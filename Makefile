@@ -261,6 +261,15 @@ early: place
 check-floorplan: place
 	$(MAKE) --no-print-directory run-check-floorplan
 
+# The kit's extra DRC rules, which the configuration leaves out as a release
+# does, on the routed block, with a copy of the configuration that turns
+# them on. Their slowest tiles take one to two hours.
+.PHONY: drc-extra
+drc-extra: gds
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) >$(BUILD)/drc_extra.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra.toml
+	signoff run $(BUILD)/drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra
+
 # Proofs of the two lost-reset mutants that sign-off leaves undecided, in
 # functional mode
 .PHONY: formal

@@ -167,14 +167,14 @@ one rising edge to the next.
 
 The following table lists the kinds of group cycle and the ports in each.
 
-=========  ===========  ========  ==================================  ==================
-cycle      gN_sclk      gN_se     gN_stim, gN_stim_oe                 response compared
-=========  ===========  ========  ==================================  ==================
-idle       no pulse     0         0, 0                                no
-wait       no pulse     1         0, 0                                no
+=========  ===========  ========  ===================================  ==================
+cycle      gN_sclk      gN_se     gN_stim, gN_stim_oe                  response compared
+=========  ===========  ========  ===================================  ==================
+idle       no pulse     0         0, 0                                 no
+wait       no pulse     1         0, 0                                 no
 shift      one pulse    1         the bit of each scan-in pin, or pad  see 4.2
-capture    one pulse    0         0, 0                                no
-=========  ===========  ========  ==================================  ==================
+capture    one pulse    0         0, 0                                 no
+=========  ===========  ========  ===================================  ==================
 
 A pulse of ``gN_sclk`` rises with the group clock at the start of its cycle
 and falls half a group period later. ``gN_stim``, ``gN_stim_oe`` and
@@ -245,19 +245,19 @@ cycles with ``hreadyout`` low, because it crosses into the core clock.
 The following table lists the registers. Unlisted bits read 0. ``g`` is 0
 to 3 and ``k`` is 0 to 7.
 
-===========================  ======  =====  ==========================================================
-address                      name    access function
-===========================  ======  =====  ==========================================================
-0x000                        ID      R      [31:16] 0x4E4B, [15:8] version 1, [7:0] SLICE_DEPTH
-0x004                        CTRL    W      [3:0] START: 1 starts group g; reads 0
-0x008                        STATUS  R/W1C  [3:0] BUSY (R), [7:4] UNDERRUN (W1C), [11:8] WAITING (R)
-0x00C                        FILL_DROPS R/W [15:0] fill words dropped, saturating at 0xFFFF; a write clears
-0x040 + 0x40 g               SHIFT_LEN  R/W [15:0] shift cycles in each load
-0x044 + 0x40 g               LOADS   R/W    [15:0] loads in a run
-0x048 + 0x40 g               CAPTURE R/W    [3:0] capture cycles after each load
-0x050 + 0x40 g + 4 k         CHAIN_LEN R/W  [15:0] chain length of pin 8g + k
-0x200 + 4 j                  FAIL_COUNT R/W [15:0] mismatches of scan-out pin j (gN_resp[j mod 4], N = j div 4), saturating at 0xFFFF; a write clears
-===========================  ======  =====  ==========================================================
+====================  ==========  ======  ==========================================================
+address               name        access  function
+====================  ==========  ======  ==========================================================
+0x000                 ID          R       [31:16] 0x4E4B, [15:8] version 1, [7:0] SLICE_DEPTH
+0x004                 CTRL        W       [3:0] START: 1 starts group g; reads 0
+0x008                 STATUS      R/W1C   [3:0] BUSY (R), [7:4] UNDERRUN (W1C), [11:8] WAITING (R)
+0x00C                 FILL_DROPS  R/W     [15:0] fill words dropped, saturating at 0xFFFF; a write clears
+0x040 + 0x40 g        SHIFT_LEN   R/W     [15:0] shift cycles in each load
+0x044 + 0x40 g        LOADS       R/W     [15:0] loads in a run
+0x048 + 0x40 g        CAPTURE     R/W     [3:0] capture cycles after each load
+0x050 + 0x40 g + 4 k  CHAIN_LEN   R/W     [15:0] chain length of pin 8g + k
+0x200 + 4 j           FAIL_COUNT  R/W     [15:0] mismatches of scan-out pin j (gN_resp[j mod 4], N = j div 4), saturating at 0xFFFF; a write clears
+====================  ==========  ======  ==========================================================
 
 Every register resets to 0 with the core reset, except ID. A write to a
 register and a count into it in the same core cycle: the write wins.

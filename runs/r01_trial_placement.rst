@@ -2,9 +2,9 @@
 .. r01_trial_placement.rst : first synthesis and placement of namaka_sds
 .. ==========================================================================
 
-=====================================
+======================================
 Run r01: first synthesis and placement
-=====================================
+======================================
 
 1. What ran
 ===========

@@ -2,9 +2,9 @@
 .. r06_spacing_and_config.rst : SRAM well spacing and sign-off settings
 .. ==========================================================================
 
-=============================================
+================================================
 Run r06: SRAM well spacing and sign-off settings
-=============================================
+================================================
 
 1. Cause
 ========

@@ -57,12 +57,13 @@ mode ``func`` (``shift`` gave the same), for each build.
 =====================================  ==========  ==========  ==========  ==========
 build                                  g0          g1          g2          g3
 =====================================  ==========  ==========  ==========  ==========
-r04 (as signed off then)               0.73 to 0.86 ns over all groups
 shift ports on their own trees         0.322       0.230       0.672       0.607
 east strip released                    0.363       0.354       0.561       0.522
 register-to-buffer net held            0.320       0.258       0.546       0.428
 all nets to the port buffer held       0.320       0.258       0.303       0.295
 =====================================  ==========  ==========  ==========  ==========
+
+Run r04, as signed off then, gave 0.73 to 0.86 ns over all groups.
 
 The whole sign-off of the working tree (``build/so_full1``) passed 28
 checks. Setup slack was +0.769 ns and hold slack +0.073 ns. No pin broke a

@@ -2,9 +2,9 @@
 .. r08_clean_signoff.rst : whole sign-off from a clean clone before the RTL fix
 .. ==========================================================================
 
-=========================================
+==========================================
 Run r08: clean sign-off before the RTL fix
-=========================================
+==========================================
 
 1. What ran
 ===========

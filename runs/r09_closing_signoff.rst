@@ -2,9 +2,9 @@
 .. r09_closing_signoff.rst : closing sign-off with the hand-off views
 .. ==========================================================================
 
-=========================================
+=============================================
 Run r09: closing sign-off with hand-off views
-=========================================
+=============================================
 
 1. What ran
 ===========

@@ -2,9 +2,9 @@
 .. r11_release_candidate.rst : whole sign-off of the release candidate
 .. ==========================================================================
 
-==============================================
+================================================
 Run r11: whole sign-off of the release candidate
-==============================================
+================================================
 
 1. What ran
 ===========

@@ -2,9 +2,9 @@
 .. r12_release.rst : release run of version 1.0
 .. ==========================================================================
 
-==============================
+===============================
 Run r12: release of version 1.0
-==============================
+===============================
 
 1. What ran
 ===========

@@ -24,7 +24,9 @@ The tag `v1.0` marks release 1.0, handed to the ASIC top. Its release run,
 r12 (`SIGNOFF_ARGS=--release make signoff` from a clean clone at commit
 `d70e67c`), gave **SIGNOFF PASS** with the release bars and nothing open,
 and every own script passed (runs/r12_release.rst). The commits from
-`d70e67c` to the tag change only documents and run records. The
+`d70e67c` to the tag change only documents and run records. The commits
+after the tag add testbench checks, proofs and records and leave the
+design, the layout and the views unchanged (run r14). The
 views are the files of [handoff/](handoff) (abstract LEF, Liberty models of
 `func` and `shift` at slow and fast, the top's constraints by mode), with
 the GDS, the routed netlist and the SPEF of each corner rebuilt by
@@ -33,11 +35,15 @@ the GDS, the routed netlist and the SPEF of each corner rebuilt by
 
 ## Status
 
-Runs r11 (`SIGNOFF_ARGS=--record make signoff` at commit `05b2ade`) and
-r12 (the release run) built the same layout, file for file, and each gave
-**SIGNOFF PASS** with every own script passing, so `make signoff` exits
-with success. `signoff/pending` is empty. All figures below come from
-these runs, whose figures are equal, unless the table names another.
+Run r14 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
+`17f355a`) gave **SIGNOFF PASS** with every own script passing, so
+`make signoff` exits with success, and `signoff/pending` is empty. It built
+the same layout, file for file, as runs r11 (`05b2ade`), r12 (the release
+run) and r13 (the release commit again, with the sign-off command as
+updated since), each of which passed too. The figures of these runs are
+equal, and all figures below come from them unless the table names another
+run. The commits after `17f355a` change only documents, run records and
+the `drc-extra` target.
 
 Closed:
 - slack, load, slew and fanout limits, port buffers, clock trees, DRC,
@@ -51,6 +57,12 @@ Closed:
 - clock trees that hold their balance when the netlist changes: the tree
   step measures each tree after the build and holds back the early ones
   at their roots (runs/r10_tree_balance.rst);
+- mutants: 28 of 30 caught (93.3%, bar 85%) and 20 of 20 in control
+  logic. Mutant 29, which reloads the request address while the port is
+  idle, is caught by `+test=fill_order` since the Interface Specification
+  states that the idle port holds the last request. Mutants 7 and 10 are
+  proved equivalent in functional mode by the project's own proofs
+  (`make formal`, below);
 - the project's own scripts: group outputs against their forwarded clocks,
   insertion delay, skew within each clock, core-to-divided skew with its
   list of exceptions (none between these clocks), the scan flush of all
@@ -68,20 +80,21 @@ Closed:
   [doc/integration.rst](doc/integration.rst).
 
 Open:
-- Three mutants survive, 7, 10 and 29, which the sign-off's proof left
-  undecided. 7 and 10 are registers without reset whose value no port
-  shows in functional use. 29 reloads the request address while
-  `req_valid` is low and restarts the pin order, both of which the
-  Interface Specification leaves free, so no test at the ports can tell
-  it apart. These are argued, not proved. The score is 27 of 30 (90%)
-  against a bar of 85%.
-- The kit's extra DRC rules, which the sign-off leaves out above 10,000
-  cells, were not run.
+- Mutants 7 and 10 still count as survivors in the sign-off, whose proof
+  gives up on the whole design. They take the reset from the valid bit of
+  a bank's read tag and from the fill unit's input address. The project's
+  proofs (tests/formal) show each unit equal to its mutant at its outputs
+  in functional mode, with the core reset as its synchronizer gives it.
+  In test mode, where the reset bypasses the synchronizer, mutant 7
+  differs after a reset pulse without a clock edge. Streaming in test mode
+  is not specified, and no test covers it.
+- The kit's extra DRC rules, which the configuration leaves out as a
+  release does above 10,000 cells, were not part of runs r11 to r14.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures of runs r11 and r12.
+figures of runs r11 to r14, which are equal.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -116,7 +129,10 @@ sign-off command's early check on the placed design, an equivalence proof of
 the placed netlist against the RTL, and the floorplan and scan target check.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off and the project's own scripts; with `SIGNOFF_ARGS=--record`
-in the environment it also renews `runs/signoff.csv`. `make handoff`
+in the environment it also renews `runs/signoff.csv`. `make formal` runs
+the proofs of the lost-reset mutants, which `make ci` and `make signoff`
+include, and `make drc-extra` runs the kit's extra DRC rules on the routed
+block, which takes one to two hours. `make handoff`
 rebuilds the files of `handoff/` and the pin table, `make check-views`
 compares the views, and `make pictures` draws the pictures in `runs/`.
 
@@ -134,7 +150,7 @@ runs on OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `namaka_sds` |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state reset check, scan shift harnesses and their broken-copy checks |
+| `tests/` | four-state reset check, scan shift harnesses, proofs of the lost-reset mutants, and their broken-copy checks |
 | `handoff/` | hand-off views for the ASIC top, generated by `make handoff` |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | layout settings and hooks: floorplan, pins, macros, power grid, scan, clock tree |

@@ -313,7 +313,12 @@ follows the last flop of each chain.
 ------------
 
 The models are extracted from the routed block with its extracted wires,
-one corner and mode at a time. They hold the following.
+one corner and mode at a time, each in a session that holds only that
+corner's libraries, so that the fast models carry fast delays throughout
+(clock-to-output of ``g0_se`` 1.21 ns fast against 2.84 ns slow). Their
+constraints leave out ``set_driving_cell``, so that no port driver is
+counted into the arcs, and the top adds its own drivers. The models hold
+the following.
 
 * Setup and hold of every data input, related to ``clk_core`` or ``hclk``
   in mode ``func`` and to ``clk_core`` in mode ``shift``.

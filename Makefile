@@ -263,11 +263,15 @@ check-floorplan: place
 
 # The kit's extra DRC rules, which the configuration leaves out as a release
 # does, on the routed block, with a copy of the configuration that turns
-# them on. Their slowest tiles take one to two hours.
+# them on. Two of their parts run on one core for over three hours on this
+# block, past the default time-out, so the copy raises the sign-off's
+# patience to 12 (about 12 hours).
 .PHONY: drc-extra
 drc-extra: gds
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) >$(BUILD)/drc_extra.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	  -e 's/^design  *= "design.json"$$/&\npatience = 12/' $(SIGNOFF_CONFIG) >$(BUILD)/drc_extra.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra.toml
+	grep -q '^patience = 12$$' $(BUILD)/drc_extra.toml
 	signoff run $(BUILD)/drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra
 
 # Proofs of the two lost-reset mutants that sign-off leaves undecided, in

@@ -11,28 +11,30 @@ slow corner in mode ``func`` unless the record says otherwise, hold at the
 worse of slow and fast. A dash means the stage was not reached. The record
 of each run that decided something is in its own file in this folder.
 
-===  =======  ================  ========  ========  =========  ========  ===  ==========  ==========================
-run  commit   stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um2)  record
-===  =======  ================  ========  ========  =========  ========  ===  ==========  ==========================
-r01  e129b8c  global placement  +0.051    0         \-         \-        \-   749,606     r01_trial_placement.rst
-r02  5f11f0e  clock tree        +0.000    0         +0.100     \-        \-   988,043     r02_clock_trees.rst
-r03  5f11f0e  global route      +0.859    0         +0.100     32        \-   1,036,315   r03_global_route.rst
-r04  178f7a1  sign-off          +0.405    0         +0.017     32        0    1,030,859   r04_routed_signoff.rst
-r05  178f7a1  sign-off (part)   +0.416    0         -0.006     \-        \-   \-          r05_port_buffers.rst
-r06  34bc459  sign-off          +0.774    0         +0.030     \-        0    1,026,372   r06_spacing_and_config.rst
-r07  6469a2a  sign-off          +0.769    0         +0.073     \-        0    1,046,902   r07_closure_trials.rst
-r08  dedd8af  sign-off          +0.906    0         +0.071     \-        0    1,046,100   r08_clean_signoff.rst
-r09  20f0485  sign-off          +0.906    0         +0.071     \-        0    1,046,100   r09_closing_signoff.rst
-r10  90e3b03  sign-off          +0.210    0         +0.073     \-        0    1,063,300   r10_tree_balance.rst
-r11  05b2ade  sign-off          +0.937    0         +0.073     \-        0    1,068,900   r11_release_candidate.rst
-r12  d70e67c  release sign-off  +0.937    0         +0.073     \-        0    1,068,900   r12_release.rst
-r13  5dcb13b  sign-off          +0.937    0         +0.073     \-        0    1,068,900   r14_mutant_checks.rst
-r14  17f355a  sign-off          +0.937    0         +0.073     \-        0    1,068,900   r14_mutant_checks.rst
-===  =======  ================  ========  ========  =========  ========  ===  ==========  ==========================
+===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
+run  commit   stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC           area (um2)  record
+===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
+r01  e129b8c  global placement  +0.051    0         \-         \-        \-            749,606     r01_trial_placement.rst
+r02  5f11f0e  clock tree        +0.000    0         +0.100     \-        \-            988,043     r02_clock_trees.rst
+r03  5f11f0e  global route      +0.859    0         +0.100     32        \-            1,036,315   r03_global_route.rst
+r04  178f7a1  sign-off          +0.405    0         +0.017     32        0             1,030,859   r04_routed_signoff.rst
+r05  178f7a1  sign-off (part)   +0.416    0         -0.006     \-        \-            \-          r05_port_buffers.rst
+r06  34bc459  sign-off          +0.774    0         +0.030     \-        0             1,026,372   r06_spacing_and_config.rst
+r07  6469a2a  sign-off          +0.769    0         +0.073     \-        0             1,046,902   r07_closure_trials.rst
+r08  dedd8af  sign-off          +0.906    0         +0.071     \-        0             1,046,100   r08_clean_signoff.rst
+r09  20f0485  sign-off          +0.906    0         +0.071     \-        0             1,046,100   r09_closing_signoff.rst
+r10  90e3b03  sign-off          +0.210    0         +0.073     \-        0             1,063,300   r10_tree_balance.rst
+r11  05b2ade  sign-off          +0.937    0         +0.073     \-        0             1,068,900   r11_release_candidate.rst
+r12  d70e67c  release sign-off  +0.937    0         +0.073     \-        0             1,068,900   r12_release.rst
+r13  5dcb13b  sign-off          +0.937    0         +0.073     \-        0             1,068,900   r14_mutant_checks.rst
+r14  17f355a  sign-off          +0.937    0         +0.073     \-        0             1,068,900   r14_mutant_checks.rst
+r15  d70e67c  extra DRC rules   \-        \-        \-         \-        2 parts open  \-          r15_extra_drc.rst
+===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
 scan insertion, and from r02 on that of the layout at the stage reached. The
 SRAMs add 1,200,819 um2. From r02 on, slack is the worst over both modes and
 both corners, r04's from sign-off on extracted wires, and DRC counts the
 router's markers. The row of r10 gives the whole sign-off of its run 6,
-whose layout run 8 of the same record changed before r11.
+whose layout run 8 of the same record changed before r11. Run r15 ran the
+DRC check alone, with the kit's extra rules, on the layout of r12.

@@ -89,7 +89,12 @@ Open:
   differs after a reset pulse without a clock edge. Streaming in test mode
   is not specified, and no test covers it.
 - The kit's extra DRC rules, which the configuration leaves out as a
-  release does above 10,000 cells, were not part of runs r11 to r14.
+  release does above 10,000 cells, were not part of runs r11 to r14. Run
+  r15 ran them on the same layout: four of their six parts gave no
+  marker, and two (179 front-end, seal ring, pad and device rules, and the
+  two latch-up rules) had not finished when the sign-off's time-out
+  stopped them after 180 minutes (runs/r15_extra_drc.rst). `make
+  drc-extra` raises that time-out for the next attempt.
 
 ## Targets and results
 

@@ -76,10 +76,16 @@ export SCAN_ENABLE  = test_se
 
 export PLACE_DENSITY = 0.60
 
-# The crossbar's selects stay out of the SRAM pin channels in global
-# placement, and the region goes before legalization
+# The groups, crossbar, bank and fill cells keep to their areas in global
+# placement, and the regions go before legalization
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_regions.tcl
+
+# Buffers that timing-driven placement adds belong to no region, so the
+# placer keeps them out of all regions: one on an SRAM's read data stood
+# 700 um from the register that it fed. Placement therefore leaves the
+# netlist alone, and the repair after it buffers.
+export GPL_KEEP_OVERFLOW = 0
 
 # Chains are stitched by location once the cells have places. No chain
 # ends on the first stage of a synchronizer (first_q of sds_sync2).

@@ -147,10 +147,30 @@ run-views:
 
 # The floorplan and scan targets are checked on the placed database, with
 # the flow's settings in the environment.
+FLOORPLAN_CHECK_DB  ?= $(PLACE_RESULTS)/3_place.odb
+FLOORPLAN_CHECK_LOG ?= check_floorplan
+
 .PHONY: run-check-floorplan
 run-check-floorplan:
-	$(PLACE_FLOW) run RUN_SCRIPT=$(PROJECT)/$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan \
-	  FLOORPLAN_CHECK_DB=$(PLACE_RESULTS)/3_place.odb
+	$(PLACE_FLOW) run RUN_SCRIPT=$(PROJECT)/$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=$(FLOORPLAN_CHECK_LOG) \
+	  FLOORPLAN_CHECK_DB=$(FLOORPLAN_CHECK_DB)
+
+# A copy of the placed database with group 2 moved out of its area, which
+# the check must fail
+FLOORPLAN_DAMAGE_DB := $(BUILD)/floorplan_damage/3_place.odb
+
+.PHONY: run-check-floorplan-damage
+run-check-floorplan-damage:
+	rm -rf $(dir $(FLOORPLAN_DAMAGE_DB))
+	mkdir -p $(dir $(FLOORPLAN_DAMAGE_DB))
+	$(PLACE_FLOW) run RUN_SCRIPT=$(PROJECT)/tests/floorplan/move_group.tcl RUN_LOG_NAME_STEM=floorplan_damage \
+	  FLOORPLAN_DAMAGE_SOURCE=$(PLACE_RESULTS)/3_place.odb FLOORPLAN_DAMAGE_DB=$(FLOORPLAN_DAMAGE_DB)
+	if $(MAKE) --no-print-directory run-check-floorplan FLOORPLAN_CHECK_DB=$(FLOORPLAN_DAMAGE_DB) \
+	    FLOORPLAN_CHECK_LOG=check_floorplan_damage >$(dir $(FLOORPLAN_DAMAGE_DB))/check.log 2>&1; then \
+	  echo "check_floorplan.tcl passed a copy with group 2 moved"; \
+	  exit 1; \
+	fi
+	grep '^FAIL  groups       group 2:' $(dir $(FLOORPLAN_DAMAGE_DB))/check.log
 
 # --------------------------------------------------------------------------
 # Equivalence

@@ -140,6 +140,7 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-damage
 	$(MAKE) --no-print-directory formal
 
 # --------------------------------------------------------------------------
@@ -231,6 +232,7 @@ signoff:
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-views-damage || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-damage || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	exit $$status
 
@@ -260,6 +262,10 @@ early: place
 .PHONY: check-floorplan
 check-floorplan: place
 	$(MAKE) --no-print-directory run-check-floorplan
+
+.PHONY: check-floorplan-damage
+check-floorplan-damage: place
+	$(MAKE) --no-print-directory run-check-floorplan-damage
 
 # The kit's extra DRC rules, which the configuration leaves out as a release
 # does, on the routed block, with a copy of the configuration that turns

@@ -13,6 +13,8 @@ set column_gap_band    {90.0 120.0}
 set fill_strip_max     100.0
 set chain_count        8
 set chain_balance      0.05
+set group_width        515.0
+set group_share_min    0.90
 set top_signal_layer   Metal5
 set supply_pin_layer   TopMetal1
 
@@ -527,6 +529,92 @@ foreach inst $macros {
 }
 report [expr {[llength $macros] > 0 && [llength $unfed] == 0}] supply \
   "SRAM supply pins joined to Metal5, missing: [lrange $unfed 0 3]"
+
+# ==========================================================================
+# Unit areas
+# ==========================================================================
+
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"}
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each group's registers stand in a quarter of the east strip's height below
+# the keep-out, counted from the south, within the group width of the core's
+# east edge.
+set band       [expr {double($keepout_y0 - [$core yMin]) / 4}]
+set area_west  [expr {[$core xMax] - round($group_width * $dbu)}]
+set group_regs [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_group([0-3])\\?/} [$inst getName] -> group] && [is_register $inst]} {
+    dict lappend group_regs $group $inst
+  }
+}
+for {set group 0} {$group < 4} {incr group} {
+  set south [expr {[$core yMin] + $group * $band}]
+  set north [expr {$south + $band}]
+  set registers [expr {[dict exists $group_regs $group] ? [dict get $group_regs $group] : {}}]
+  set inside 0
+  foreach inst $registers {
+    lassign [centre $inst] x y
+    if {$x >= $area_west && $y >= $south && $y < $north} {
+      incr inside
+    }
+  }
+  set share [expr {[llength $registers] ? double($inside) / [llength $registers] : 0.0}]
+  report [expr {$share >= $group_share_min}] groups [format \
+    "group %d: %d of %d registers in x %.1f to %.1f um, y %.1f to %.1f um (%.1f%%, at least %.0f%%)" \
+    $group $inside [llength $registers] [um $area_west] [um [$core xMax]] [um $south] [um $north] \
+    [expr {100 * $share}] [expr {100 * $group_share_min}]]
+}
+
+# The pin channels and the rows above the columns hold bank registers alone
+set lanes {}
+if {[llength $column_x] == 2} {
+  set columns_west [lindex $column_x 0]
+  set columns_east [expr {[lindex $column_x 1] + [$master getWidth]}]
+  set edges {}
+  foreach inst $macros {
+    lappend edges [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+  set edges [lsort -integer -index 0 [lsort -unique $edges]]
+  for {set index 1} {$index < [llength $edges]} {incr index} {
+    set below [lindex $edges [expr {$index - 1}] 1]
+    set above [lindex $edges $index 0]
+    if {$above - $below > $channel_min * $dbu / 2} {
+      lappend lanes [list $below $above]
+    }
+  }
+  lappend lanes [list [lindex $edges end 1] [$core yMax]]
+}
+set strangers {}
+set bank_registers 0
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [[$inst getMaster] isBlock] || [llength $lanes] == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < $columns_west || [$box xMax] > $columns_east} {
+    continue
+  }
+  lassign [centre $inst] x y
+  foreach lane $lanes {
+    if {$y >= [lindex $lane 0] && $y < [lindex $lane 1]} {
+      if {[regexp {^u_bank\d\\?/} [$inst getName]]} {
+        incr bank_registers
+      } else {
+        lappend strangers [$inst getName]
+      }
+    }
+  }
+}
+report [expr {[llength $lanes] == 3 && [llength $strangers] == 0}] channels \
+  "[llength $lanes] channels and rows above the columns: $bank_registers bank registers,\
+ [llength $strangers] others: [lrange $strangers 0 3]"
 
 # ==========================================================================
 # Scan chains

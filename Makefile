@@ -236,13 +236,23 @@ signoff:
 	$(MAKE) --no-print-directory formal || status=1; \
 	exit $$status
 
-# Layout and cell-density pictures of the routed block for runs/
+# Layout, cell-density and unit pictures of the routed block for runs/
 .PHONY: pictures
 pictures: gds
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PROJECT)/runs/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	python3 scripts/density_map.py $(FINAL_DEF) runs/density.png --scale 4 \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+	$(MAKE) --no-print-directory layout-report LAYOUT_PNG=runs/units.png
+
+# Unit places, tile densities, hold cells by path class and wire length
+LAYOUT_DEF ?= $(FINAL_DEF)
+LAYOUT_PNG ?=
+
+.PHONY: layout-report
+layout-report:
+	openroad -python -no_init -no_splash scripts/layout_report.py -- $(LAYOUT_DEF) $(LEFS) \
+	  $(if $(LAYOUT_PNG),--png $(LAYOUT_PNG))
 
 # --------------------------------------------------------------------------
 # Checks of the placed design

@@ -17,8 +17,10 @@ Interface Specification, and its architecture and budgets in the
 Namaka-SDS Specification. This datasheet gives what the top needs to place,
 supply, clock, connect and time the macro.
 
-Each figure names the run that made it. Run r11 built the layout of the
-release candidate.
+Each figure names the run that made it. Run r11 built the layout of
+release 1.0, and run r16 that of release 1.1, which places the same netlist
+anew inside the same outline, pins and power grid. The figures of this
+datasheet are those of release 1.1.
 
 1.1 Hand-off files
 ------------------
@@ -112,12 +114,12 @@ what the block leaves. The following table gives the block's share.
 ====================================  ==================================  ==========================
 figure                                value                               run
 ====================================  ==================================  ==========================
-power in the workload                 29.45 mW, estimate                  r11
-static IR drop of the block, VDD      1.95 mV (0.16% of the supply,       r11
-                                      5% of the limit), estimate
-static IR drop of the block, VSS      1.61 mV (0.13% of the supply),      r11
+power in the workload                 28.61 mW, estimate                  r16
+static IR drop of the block, VDD      0.69 mV (0.06% of the supply,       r16
+                                      2% of the limit), estimate
+static IR drop of the block, VSS      0.75 mV (0.06% of the supply),      r16
                                       estimate
-left to the top, a rail               34.0 mV (2.8% of the supply),       r11
+left to the top, a rail               35.2 mV (2.9% of the supply),       r16
                                       estimate
 ====================================  ==================================  ==========================
 
@@ -152,16 +154,16 @@ against the block's registers behind them. The port budgets of section 6
 count from the mean arrival of the block's clock at its port registers. The
 following table gives the clock latency of the block's registers from the
 clock pin in mode ``func``, earliest to latest with the mean, from the
-layout of run r11. The earliest core sinks are the two divider
+layout of run r16. The earliest core sinks are the two divider
 registers, which sit on an early tap of the core tree by design.
 
 =================  =======  ============================  ============================
 tree               sinks    slow (ns)                     fast (ns)
 =================  =======  ============================  ============================
-core               7,845    0.082 to 2.628, mean 2.337    0.038 to 1.136, mean 1.010
-half-rate          1,385    2.342 to 2.758, mean 2.559    1.002 to 1.176, mean 1.091
-quarter-rate       1,384    2.242 to 2.822, mean 2.568    0.983 to 1.248, mean 1.124
-fabric (``hclk``)  78       0.484 to 0.609, mean 0.565    0.203 to 0.260, mean 0.241
+core               7,845    0.080 to 2.501, mean 2.242    0.038 to 1.099, mean 0.957
+half-rate          1,386    1.991 to 2.338, mean 2.181    0.853 to 1.003, mean 0.934
+quarter-rate       1,385    2.036 to 2.405, mean 2.239    0.883 to 1.045, mean 0.972
+fabric (``hclk``)  78       0.635 to 0.808, mean 0.736    0.262 to 0.342, mean 0.309
 =================  =======  ============================  ============================
 
 4.3 Forwarded clocks
@@ -172,15 +174,15 @@ groups 0 and 1 and a quarter for groups 2 and 3. The functional models hold
 no arc from ``clk_core`` to these pins, so the top adds their insertion as
 the source latency of its generated clocks at each corner. The following
 table gives the arrival of the rising edge at each ``gN_sclk`` pin from
-``clk_core``, earliest and latest, in the layout of run r11.
+``clk_core``, earliest and latest, in the layout of run r16.
 
 ===========  ===============  ===============
 pin          slow (ns)        fast (ns)
 ===========  ===============  ===============
-``g0_sclk``  2.621 to 2.901   1.123 to 1.245
-``g1_sclk``  2.620 to 2.900   1.123 to 1.244
-``g2_sclk``  2.531 to 2.801   1.105 to 1.225
-``g3_sclk``  2.525 to 2.795   1.101 to 1.221
+``g0_sclk``  2.338 to 2.587   0.993 to 1.100
+``g1_sclk``  2.350 to 2.601   1.000 to 1.108
+``g2_sclk``  2.434 to 2.693   1.051 to 1.164
+``g3_sclk``  2.455 to 2.717   1.054 to 1.168
 ===========  ===============  ===============
 
 In scan test the forwarded clocks pass ``clk_core`` undivided, and the scan
@@ -206,6 +208,7 @@ run    slow                    fast                    note
 =====  ======================  ======================  ==============================
 r04    0.73 to 0.86 ns         0.29 to 0.36 ns         missed, hold cells on outputs
 r11    0.233 to 0.360 ns       0.094 to 0.149 ns       met, worst on ``g2_stim_oe[2]``
+r16    0.243 to 0.275 ns       0.098 to 0.111 ns       met, worst on ``g2_stim[0]``
 =====  ======================  ======================  ==============================
 
 The 14 pins of a group lie together on 11 um of the east edge, with
@@ -299,7 +302,7 @@ following lengths.
 ===========  ==================================  =========
 chains       flops a chain                       run
 ===========  ==================================  =========
-0 to 7       1,335 or 1,336                      r11
+0 to 7       1,335 or 1,336                      r16
 ===========  ==================================  =========
 
 One load of a 1,335-flop chain at 25 MHz takes 53.4 us. In functional use
@@ -365,19 +368,19 @@ The project's view check times the routed block with the SPEF of each
 corner, with the same libraries as the flow and sign-off, and compares
 every model figure with the block's own. A figure passes within 25 ps or 2%
 of the block's, whichever is larger. The following table gives the model
-less the block in the layout of run r11.
+less the block in the layout of run r16.
 
 ==========================  ==================  ==================
 figure                      slow (ps)           fast (ps)
 ==========================  ==================  ==================
-setup of inputs             -1.8 to +0.8        -1.2 to +0.5
-hold of inputs              -4.2 to +5.7        -4.0 to +0.6
-earliest clock-to-output    -0.8 to +4.4        -0.3 to +1.8
-latest clock-to-output      -3.5 to +4.2        -2.9 to +2.2
-clock tree paths            -3.2 to 0.0         -3.1 to +0.3
+setup of inputs             -0.6 to +0.8        -0.9 to +0.4
+hold of inputs              -3.4 to +7.3        -2.1 to +0.9
+earliest clock-to-output    -1.0 to +3.6        -0.1 to +1.5
+latest clock-to-output      -3.0 to +4.2        -2.0 to +2.3
+clock tree paths            -1.7 to +0.2        -2.0 to +0.6
 ==========================  ==================  ==================
 
-These are mode ``func``. Mode ``shift`` lies within the same 6 ps, and all
+These are mode ``func``. Mode ``shift`` lies within the same 7.3 ps, and all
 933 figures of ``func`` and 954 of ``shift`` pass at both corners.
 
 9.4 The top's constraints
@@ -403,4 +406,4 @@ typical-only power data and are estimates. All timing figures use the
 SRAMs' slow and fast Liberty views, and the kit characterizes the SRAM's
 fast view at -55 C against the cells' -40 C.
 
-The timing models agree with the routed block within 6 ps (section 9.3).
+The timing models agree with the routed block within 7.3 ps (section 9.3).

@@ -77,12 +77,12 @@ the holding register of its pin in six core cycles, as follows.
 =====  ==============================================  ====================
 cycle  stage                                           place
 =====  ==============================================  ====================
-0      scheduler grants bank, row, lane and pin        south of centre column
+0      scheduler grants bank, row, lane and pin        south band
 1      address register                                bank channel
 2      SRAM access                                     SRAM
 3      read-data register under the DOUT pins          bank channel
 4      crossbar 8:1 select, wire to the lane register  east strip
-5      holding register of the pin                     pin region
+5      holding register of the pin                     group area
 =====  ==============================================  ====================
 
 The clock-to-output of the SRAM at the slow corner is 6.31 to 6.73 ns over its
@@ -425,7 +425,8 @@ and the address lines from the scheduler.
 -----------
 
 The regions are placed as follows, with ``x`` from the west edge and ``y``
-from the south edge of the core.
+from the south edge of the core. Section 8.4 gives the areas that the
+placement holds each unit to.
 
 .. list-table::
    :header-rows: 1
@@ -436,32 +437,87 @@ from the south edge of the core.
      - contents
    * - fill strip
      - ``x`` 0 to 60 um, full height
-     - fill input register, fill and request port logic
+     - fill unit (fill input register, address check, write steering) and
+       the fill and request port buffers
    * - west column
      - east of the fill strip, ``y`` from ``H - 1,027`` to ``H - 38``
-     - four SRAMs and two channels
+     - four SRAMs and two channels, each channel with the registers and
+       hold delay cells of its two banks
    * - gap
      - 100 um between the columns
      - vertical wiring, column-to-column jogs
    * - centre column
      - east of the gap, same rows as the west column
-     - four SRAMs and two channels
+     - four SRAMs and two channels, as in the west column
+   * - north rows
+     - the ten rows above both columns
+     - no logic, routing only
    * - east strip
      - ``x`` from 1,729 um to ``W``, ``y`` from 0 to ``H - 200``
-     - lane registers and crossbar, divider registers, groups 0 to 3
-       stacked from the south, each about 345 um tall
+     - 80 um kept clear beside the channel mouths, then the crossbar and
+       lane registers, then groups 0 to 3 stacked from the south, each a
+       quarter of the strip's height and 515 um wide at the east edge
    * - keep-out
      - ``x`` from ``W - 200``, ``y`` from ``H - 200``
      - nothing (the ASIC's fuse bank)
    * - south band
-     - below the columns, about 540 um tall
-     - scheduler south of the centre column, registers, fail counters and
-       AHB bridge in its east part beside the AHB ports
+     - below the columns, 639 um tall
+     - scheduler south of both columns, registers and AHB bridge east of
+       it beside the AHB ports, fail counters between the two, clock and
+       reset unit
 
 Width beyond the planned outline goes to the east strip, because the pin
 buffers are what grows with ``SLICE_DEPTH``.
 
-8.4 Pins and layers
+8.4 Placement areas
+-------------------
+
+Global placement holds each group, the crossbar, the cells of each pair of
+banks and the fill unit to an area of its own. A unit's cells are its
+registers and the logic that feeds only them. The placer also keeps every
+other cell out of these areas, so the areas alone decide where each unit
+stands. The areas are removed before legalization, so that the clock
+trees, repair buffers and hold cells added later can stand beside the cells
+they serve.
+
+Each group area spans a quarter of the east strip's height below the
+keep-out (1,482.10 / 4 = 370.53 um) and reaches in from the core's east
+edge as far as the group's cells need at 55% density. A group's cells come
+to about 105,000 um2 after scan insertion, which gives 105,000 / 0.55 /
+370.53 = 515 um. The flow computes each group's width from its own cells
+(514 to 516 um). The 45% left free takes the group's share of the clock
+trees, repair and hold cells, which bring the areas to 55 to 57% in run
+r16, and the routing of the lane data and the shift chains. The crossbar area fills the
+band between the clear 80 um at the channel mouths and the group areas.
+
+The following table gives each area in die coordinates, as the layout
+reports them, with the unit's cell area at global placement.
+
+=================  ====================  ====================  ===========  =======
+area               x (um)                y (um)                cells (um2)  density
+=================  ====================  ====================  ===========  =======
+group 0            2,000.0 to 2,515.2    11.3 to 381.9         105,000      55%
+group 1            2,001.0 to 2,515.2    381.9 to 752.4        104,800      55%
+group 2            1,999.4 to 2,515.2    752.4 to 1,122.9      105,100      55%
+group 3            1,999.6 to 2,515.2    1,122.9 to 1,493.4    105,100      55%
+crossbar           1,819.2 to 1,999.4    11.3 to 1,493.4       73,200       27%
+channel, banks     one column's width,   one channel,          22,500       26%
+0 to 7, per pair   784.5 um              111.1 um
+fill strip         10.1 to 70.1          11.3 to 1,682.1       31,600       32%
+clear, north rows  70.1 to 1,739.2       1,642.9 to 1,682.1    none         0%
+clear, mouths      1,739.2 to 1,819.2    650.2 to 1,493.4      none         0%
+=================  ====================  ====================  ===========  =======
+
+The scheduler, the registers, the AHB bridge, the fail counters and the
+clock and reset unit have no area. A group shares about 195 nets with the
+scheduler and 135 with its lanes, and the scheduler 780 with the registers,
+660 with the bridge and 500 with the fill unit, so the placer puts the
+scheduler where these paths are shortest, south of both columns, and the
+fail counters where the compare bits and the bus read path meet. The row
+under the keep-out east of ``W - 200`` has no VSS rail, because the rails
+stop short of the keep-out's obstruction, and is blocked.
+
+8.5 Pins and layers
 -------------------
 
 The ports are placed on the edges as follows.
@@ -840,7 +896,9 @@ follows.
      - each group output within 0.5 ns of its ``gN_sclk`` at both corners
    * - floorplan and scan targets
      - utilization, keep-out, pin sides, macro orientation, eight chains
-       within 5%, routing layers
+       within 5%, routing layers, at least 90% of each group's registers
+       in its area (section 8.4) and only bank registers in the channels
+       and the north rows, failing on a copy with group 2 moved out
    * - proofs of the lost-reset mutants that the sign-off leaves undecided
        (mutants 7 and 10)
      - each unit with the mutant equal to the original at its outputs in
@@ -856,8 +914,8 @@ RTL freeze. It then runs the flow through global placement, which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, and proves the last netlist of that flow
 equal to the RTL. It also runs ``signoff run --early`` on the placed design
-and the floorplan and scan target check, and the proofs of the lost-reset
-mutants.
+and the floorplan and scan target check with its run on a damaged copy, and
+the proofs of the lost-reset mutants.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS outside CI
 and runs the sign-off command and the scripts above. Until one such run

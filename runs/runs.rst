@@ -29,6 +29,7 @@ r12  d70e67c  release sign-off  +0.937    0         +0.073     \-        0      
 r13  5dcb13b  sign-off          +0.937    0         +0.073     \-        0             1,068,900   r14_mutant_checks.rst
 r14  17f355a  sign-off          +0.937    0         +0.073     \-        0             1,068,900   r14_mutant_checks.rst
 r15  d70e67c  extra DRC rules   \-        \-        \-         \-        2 parts open  \-          r15_extra_drc.rst
+r16  853b181  sign-off          +0.872    0         +0.106     3         0             1,041,368   r16_group_placement.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
@@ -37,4 +38,6 @@ SRAMs add 1,200,819 um2. From r02 on, slack is the worst over both modes and
 both corners, r04's from sign-off on extracted wires, and DRC counts the
 router's markers. The row of r10 gives the whole sign-off of its run 6,
 whose layout run 8 of the same record changed before r11. Run r15 ran the
-DRC check alone, with the kit's extra rules, on the layout of r12.
+DRC check alone, with the kit's extra rules, on the layout of r12. Run r16
+built the layout of release 1.1, with the groups in the east strip, and
+its overflow is that of its global route.

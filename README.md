@@ -9,47 +9,65 @@ Responses are compared under a mask, and per-pin fail counters are read over
 a 32-bit AHB-Lite slave at 50 MHz. The block is built flat in IHP SG13G2 as
 one level, `namaka_sds`, and handed to the ASIC top as a hard macro.
 
-![Routed layout of namaka_sds, run r11](runs/layout.png)
+![Routed layout of namaka_sds, run r16](runs/layout.png)
 
-The routed block of run r11, without its wires and grid: two columns of
-four SRAMs in the north with the bank channels between facing pairs, logic
-to the south and east, and the keep-out (hatched) at the northeast corner.
-The fill and request ports lie on the west edge, AHB-Lite on the south
-edge and the group ports on the east edge. The cell density of the same
-layout is in [runs/density.png](runs/density.png).
+The routed block of run r16 (release 1.1), without its wires and grid: two
+columns of four SRAMs in the north with the bank channels between facing
+pairs, the scheduler, registers, fail counters and AHB-Lite bridge in the
+south band, and in the east strip the crossbar beside the channel mouths
+and groups 0 to 3 stacked from the south beside their ports. The keep-out
+(hatched) is at the northeast corner. The fill and request ports lie on
+the west edge, AHB-Lite on the south edge and the group ports on the east
+edge. [runs/units.png](runs/units.png) colours the cells by unit, and
+[runs/density.png](runs/density.png) gives the cell density.
 
-## Release 1.0
+## Releases
 
-The tag `v1.0` marks release 1.0, handed to the ASIC top. Its release run,
-r12 (`SIGNOFF_ARGS=--release make signoff` from a clean clone at commit
-`d70e67c`), gave **SIGNOFF PASS** with the release bars and nothing open,
-and every own script passed (runs/r12_release.rst). The commits from
-`d70e67c` to the tag change only documents and run records. The commits
-after the tag add testbench checks, proofs and records and leave the
-design, the layout and the views unchanged (run r14). The
-views are the files of [handoff/](handoff) (abstract LEF, Liberty models of
-`func` and `shift` at slow and fast, the top's constraints by mode), with
-the GDS, the routed netlist and the SPEF of each corner rebuilt by
-`make views` at the tag. The top's integration is described in
+Both releases are handed to the ASIC top as the files of
+[handoff/](handoff) (abstract LEF, Liberty models of `func` and `shift` at
+slow and fast, the top's constraints by mode), with the GDS, the routed
+netlist and the SPEF of each corner rebuilt by `make views` at the
+release's commit. The top's integration is described in
 [doc/integration.rst](doc/integration.rst).
+
+| release | commit | release run | layout |
+|---|---|---|---|
+| 1.0 | `5dcb13b` | r12 (`SIGNOFF_ARGS=--release make signoff` at `d70e67c`, whose design, layout and views `5dcb13b` holds) | groups in the south band and the channels (runs r11 to r14) |
+| 1.1 | the commit that records run r16 | r18, to follow (`SIGNOFF_ARGS=--release make signoff`) | groups in the east strip beside their ports (run r16 at `853b181`) |
+
+Release 1.0 gave **SIGNOFF PASS** with the release bars and nothing open
+(runs/r12_release.rst). Release 1.1 is a layout revision of the same
+netlist: the RTL, the constraints, the outline, the pins, the SRAM places
+and the power grid are those of 1.0. Global placement now holds each group
+to an area of the east strip beside its ports, the crossbar to the band
+between the channel mouths and the groups, the bank cells to their own
+channels and the fill unit to the fill strip
+(runs/r16_group_placement.rst). Its LEF differs from 1.0's only in the
+antenna figures of the wires behind the pins, and the pin table is
+unchanged.
 
 ## Status
 
-Run r14 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
-`17f355a`) gave **SIGNOFF PASS** with every own script passing, so
-`make signoff` exits with success, and `signoff/pending` is empty. It built
-the same layout, file for file, as runs r11 (`05b2ade`), r12 (the release
-run) and r13 (the release commit again, with the sign-off command as
-updated since), each of which passed too. The figures of these runs are
-equal, and all figures below come from them unless the table names another
-run. The commits after `17f355a` change only documents, run records and
-the `drc-extra` target.
+Run r16 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
+`853b181`) gave **SIGNOFF PASS** with every own script passing, so
+`make signoff` exits with success, and `signoff/pending` is empty. The
+figures below come from it unless the table names another run.
+The release run of 1.1 with the release bars, run r18, starts from the
+commit that records these figures.
 
 Closed:
+- the groups' place: each group's registers stand in their area of the
+  east strip (1,228 or 1,229 of 1,229 in each), the channels and the rows above the
+  SRAMs hold bank registers alone, and the floorplan check fails when a
+  group leaves its area (on release 1.0's placement and on a damaged
+  copy, in `make ci`);
 - slack, load, slew and fanout limits, port buffers, clock trees, DRC,
   LVS, antennas, IR drop, equivalence, crossings, gate simulation,
   coverage and mutants in the sign-off command, in both modes at both
   corners;
+- hold cells: 4,107 (41,500 um2, 4.0% of the cell area) against 7,218 in
+  release 1.0, of which those on core-to-divided loads fell from 4,857 to
+  1,875;
 - the bridge's reset race (Namaka-SDS Design Review, row V-1): a write
   taken in the few `hclk` cycles after a core reset begins is answered
   ERROR and no longer performed; `+test=reset_access` passes and its sweep
@@ -67,19 +85,22 @@ Closed:
   insertion delay, skew within each clock, core-to-divided skew with its
   list of exceptions (none between these clocks), the scan flush of all
   eight chains of the routed netlist, the four-state check of the RTL and
-  of the routed netlist, the floorplan and scan targets (22 of 22), and the
+  of the routed netlist, the floorplan and scan targets (27 of 27), and the
   view check (18 of 18), each seen to fail on a damaged copy or, for the
   clock scripts, on the layout of r11 with a tightened limit
   (`TIMING_LIMIT`);
-- hand-off views in [handoff/](handoff): abstract LEF, Liberty models for
-  `func` and `shift` at slow and fast, within 6 ps of the routed block's
-  own timing, and the top's constraints by mode, held equal to the rebuilt
-  ones by the sign-off's `rebuilt` check; GDS, netlist and SPEF are rebuilt
-  by `make views`;
-- the integration notes for the ASIC top in
+- hand-off views in [handoff/](handoff), within 7.3 ps of the routed
+  block's own timing and held equal to the rebuilt ones by the sign-off's
+  `rebuilt` check, and the integration notes for the ASIC top in
   [doc/integration.rst](doc/integration.rst).
 
 Open:
+- The kit's extra DRC rules, which the configuration leaves out as a
+  release does above 10,000 cells, are not part of the sign-off runs. On
+  release 1.0's layout (run r15) four of their six parts gave no marker
+  and two had not finished after 180 minutes. Run r17 runs them on release
+  1.1's layout with the time-out raised, and had not finished when these
+  figures were recorded.
 - Mutants 7 and 10 still count as survivors in the sign-off, whose proof
   gives up on the whole design. They take the reset from the valid bit of
   a bank's read tag and from the fill unit's input address. The project's
@@ -88,39 +109,41 @@ Open:
   In test mode, where the reset bypasses the synchronizer, mutant 7
   differs after a reset pulse without a clock edge. Streaming in test mode
   is not specified, and no test covers it.
-- The kit's extra DRC rules, which the configuration leaves out as a
-  release does above 10,000 cells, were not part of runs r11 to r14. Run
-  r15 ran them on the same layout: four of their six parts gave no
-  marker, and two (179 front-end, seal ring, pad and device rules, and the
-  two latch-up rules) had not finished when the sign-off's time-out
-  stopped them after 180 minutes (runs/r15_extra_drc.rst). `make
-  drc-extra` raises that time-out for the next attempt.
+- The total wire length grew by 16% (4.61 to 5.37 m), on the scheduler's
+  nets to the groups, registers and bridge and inside the crossbar's band.
+  No target limits it, and power fell, but the south band and the
+  crossbar's band carry the longest nets of the block (run r16, section 6).
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures of runs r11 to r14, which are equal.
+figures of run r16 (release 1.1), with those of runs r11 to r14 (release
+1.0), which are equal, beside them.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| setup, slow corner, both modes | slack >= 0 | +0.937 ns | sign-off |
-| hold, slow and fast, both modes | slack >= 0 | +0.073 ns | sign-off |
-| core insertion delay | <= 2.7 ns | 2.561 ns (slow) | own script |
-| divided insertion delay from the core root | <= 3.2 ns | half 2.687, quarter 2.749 ns (slow) | own script |
-| skew within each clock | <= 0.6 ns | 0.216 ns (core, slow) | own script |
-| core to divided skew over crossing registers | <= 0.6 ns | 0.413 ns (core to quarter, `func`, slow) | own script |
-| group outputs against `gN_sclk` | <= 0.5 ns | 0.360 ns (slow) | own script |
-| timing models against the routed block | 25 ps or 2% | within 6 ps | own script |
-| static IR drop per rail | <= 3% | 0.16% (1.95 mV), estimate | sign-off |
-| drain rate, all groups shifting | >= 375 per 1000 cycles | 375 | bench `test=workload` |
-| fill rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
-| size | about 31,000 cells | 34,268 synthesized (`SLICE_DEPTH` 2) | sign-off |
-| starting utilization | 52% | 52.16% placed | floorplan check |
-| die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | sign-off |
-| DRC, LVS, router markers | none | clean, pass, 0 | sign-off |
+| target | limit | release 1.1 (r16) | release 1.0 (r11 to r14) | source |
+|---|---|---|---|---|
+| setup, slow corner, both modes | slack >= 0 | +0.872 ns | +0.937 ns | sign-off |
+| hold, slow and fast, both modes | slack >= 0 | +0.106 ns | +0.073 ns | sign-off |
+| core insertion delay | <= 2.7 ns | 2.433 ns (slow) | 2.561 ns | own script |
+| divided insertion delay from the core root | <= 3.2 ns | half 2.280, quarter 2.343 ns (slow) | 2.687, 2.749 ns | own script |
+| skew within each clock | <= 0.6 ns | 0.288 ns (core, slow) | 0.263 ns (quarter) | own script |
+| core to divided skew over crossing registers | <= 0.6 ns | 0.280 ns (core to half, `shift`, slow) | 0.413 ns | own script |
+| group outputs against `gN_sclk` | <= 0.5 ns | 0.275 ns (slow) | 0.360 ns | own script |
+| group registers in their areas | >= 90% a group | 99.9 to 100% | 0% | floorplan check |
+| timing models against the routed block | 25 ps or 2% | within 7.3 ps | within 6 ps | own script |
+| static IR drop per rail | <= 3% | 0.06% (0.75 mV), estimate | 0.16% (1.95 mV) | sign-off |
+| drain rate, all groups shifting | >= 375 per 1000 cycles | 375 | 375 | bench `test=workload` |
+| fill rate | >= 1000 per 1000 cycles | 1000 | 1000 | bench `test=workload` |
+| size | about 31,000 cells | 34,268 synthesized (`SLICE_DEPTH` 2) | same netlist | sign-off |
+| starting utilization | 52% | 52.43% placed | 52.16% | floorplan check |
+| die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | same | sign-off |
+| DRC, LVS, router markers | none | clean, pass, 0 | clean, pass, 0 | sign-off |
 
-The IR figure and the 29.45 mW of power behind it use the SRAMs'
-typical-only power model, so they are estimates.
+The IR figure and the power behind it (28.61 mW in release 1.1, 29.45 mW
+in 1.0) use the SRAMs' typical-only power model, so they are estimates.
+Release 1.1 carries 4,107 hold cells against 7,218 and 1,041,368 um2 of
+cells against 1,068,887 um2, and its wire is 16% longer
+(runs/r16_group_placement.rst, section 6).
 
 ## Building and testing
 
@@ -129,17 +152,21 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs `signoff run signoff/namaka_sds.toml --only lock,design,bench`
-(with coverage and mutants), synthesis, the layout flow through global placement, the
-sign-off command's early check on the placed design, an equivalence proof of
-the placed netlist against the RTL, and the floorplan and scan target check.
+(with coverage and mutants), synthesis, the layout flow through global
+placement, the sign-off command's early check on the placed design, an
+equivalence proof of the placed netlist against the RTL, the floorplan and
+scan target check and its run on a copy with group 2 moved out of its
+area, which must fail.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off and the project's own scripts; with `SIGNOFF_ARGS=--record`
 in the environment it also renews `runs/signoff.csv`. `make formal` runs
 the proofs of the lost-reset mutants, which `make ci` and `make signoff`
 include, and `make drc-extra` runs the kit's extra DRC rules on the routed
-block, which takes one to two hours. `make handoff`
-rebuilds the files of `handoff/` and the pin table, `make check-views`
-compares the views, and `make pictures` draws the pictures in `runs/`.
+block, which takes several hours. `make handoff` rebuilds the files of
+`handoff/` and the pin table, `make check-views` compares the views,
+`make layout-report` gives each unit's place, the tile densities, the hold
+cells by path class and the wire length of the routed block, and
+`make pictures` draws the pictures in `runs/`.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. Synthesis, the layout tool, the simulator
@@ -155,11 +182,11 @@ runs on OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `namaka_sds` |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state reset check, scan shift harnesses, proofs of the lost-reset mutants, and their broken-copy checks |
+| `tests/` | four-state reset check, scan shift harnesses, proofs of the lost-reset mutants, the damaged placement for the floorplan check, and the broken-copy checks |
 | `handoff/` | hand-off views for the ASIC top, generated by `make handoff` |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | layout settings and hooks: floorplan, pins, macros, power grid, scan, clock tree |
-| `scripts/` | floorplan and view checks, clock and skew reports, scan shift check, pin table, pictures |
+| `scripts/` | floorplan and view checks, clock and skew reports, scan shift check, pin table, layout report, pictures |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and their records |

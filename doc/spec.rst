@@ -487,33 +487,34 @@ to about 105,000 um2 after scan insertion, which gives 105,000 / 0.55 /
 370.53 = 515 um. The flow computes each group's width from its own cells
 (514 to 516 um). The 45% left free takes the group's share of the clock
 trees, repair and hold cells, which bring the areas to 55 to 57% in run
-r16, and the routing of the lane data and the shift chains. The crossbar area fills the
-band between the clear 80 um at the channel mouths and the group areas.
+r16, and the routing of the lane data and the shift chains. The crossbar
+area fills the band between the clear 80 um at the channel mouths and the
+group areas.
 
-The following table gives each area in die coordinates, as the layout
-reports them, with the unit's cell area at global placement.
+The following table gives each area in die coordinates, as the layout of
+run r16 reports them, with the unit's cell area at global placement.
 
-=================  ====================  ====================  ===========  =======
-area               x (um)                y (um)                cells (um2)  density
-=================  ====================  ====================  ===========  =======
-group 0            2,000.0 to 2,515.2    11.3 to 381.9         105,000      55%
-group 1            2,001.0 to 2,515.2    381.9 to 752.4        104,800      55%
-group 2            1,999.4 to 2,515.2    752.4 to 1,122.9      105,100      55%
-group 3            1,999.6 to 2,515.2    1,122.9 to 1,493.4    105,100      55%
-crossbar           1,819.2 to 1,999.4    11.3 to 1,493.4       73,200       27%
-channel, banks     one column's width,   one channel,          22,500       26%
-0 to 7, per pair   784.5 um              111.1 um
-fill strip         10.1 to 70.1          11.3 to 1,682.1       31,600       32%
-clear, north rows  70.1 to 1,739.2       1,642.9 to 1,682.1    none         0%
-clear, mouths      1,739.2 to 1,819.2    650.2 to 1,493.4      none         0%
-=================  ====================  ====================  ===========  =======
+=================  ======================  ======================  ===========  =======
+area               x (um)                  y (um)                  cells (um2)  density
+=================  ======================  ======================  ===========  =======
+group 0            2,000.0 to 2,515.2      11.3 to 381.9           105,000      55%
+group 1            2,001.0 to 2,515.2      381.9 to 752.4          104,800      55%
+group 2            1,999.4 to 2,515.2      752.4 to 1,122.9        105,100      55%
+group 3            1,999.6 to 2,515.2      1,122.9 to 1,493.4      105,100      55%
+crossbar           1,819.2 to 1,999.4      11.3 to 1,493.4         73,200       27%
+channel of a pair  a column, 784.5 wide    a channel, 111.1 tall   22,500       26%
+fill strip         10.1 to 70.1            11.3 to 1,682.1         31,600       32%
+clear, north rows  70.1 to 1,739.2         1,642.9 to 1,682.1      none         0%
+clear, mouths      1,739.2 to 1,819.2      650.2 to 1,493.4        none         0%
+=================  ======================  ======================  ===========  =======
 
 The scheduler, the registers, the AHB bridge, the fail counters and the
-clock and reset unit have no area. A group shares about 195 nets with the
-scheduler and 135 with its lanes, and the scheduler 780 with the registers,
-660 with the bridge and 500 with the fill unit, so the placer puts the
-scheduler where these paths are shortest, south of both columns, and the
-fail counters where the compare bits and the bus read path meet. The row
+clock and reset unit have no area. In the placed netlist of run r14 a
+group shares about 195 nets with the scheduler and 135 with its lanes, and
+the scheduler 780 with the registers, 660 with the bridge and 500 with the
+fill unit, so the placer puts the scheduler where these paths are
+shortest, south of both columns, and the fail counters where the compare
+bits and the bus read path meet. The row
 under the keep-out east of ``W - 200`` has no VSS rail, because the rails
 stop short of the keep-out's obstruction, and is blocked.
 

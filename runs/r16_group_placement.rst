@@ -104,9 +104,9 @@ register stands in a channel or in the rows above the columns.
 4. Trials
 =========
 
-Each idea was judged at global placement in a worktree of its own, and the
-last at global route, before any detailed routing. Slack is the placed
-estimate of the flow's report at the slow corner.
+Each idea was judged at global placement in a worktree apart from the
+main build, and the last at global route, before any detailed routing.
+Slack is the placed estimate of the flow's report at the slow corner.
 
 ===  ==================================================  =========================================================
 run  regions                                             result

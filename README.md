@@ -109,10 +109,10 @@ Open:
   In test mode, where the reset bypasses the synchronizer, mutant 7
   differs after a reset pulse without a clock edge. Streaming in test mode
   is not specified, and no test covers it.
-- The total wire length grew by 16% (4.61 to 5.37 m), on the scheduler's
-  nets to the groups, registers and bridge and inside the crossbar's band.
-  No target limits it, and power fell, but the south band and the
-  crossbar's band carry the longest nets of the block (run r16, section 6).
+- The total wire length grew by 16% (4.60 to 5.35 m in the sign-off's
+  count), on the scheduler's nets to the groups, registers and bridge and
+  inside the crossbar's band. No target limits it, and the power fell
+  (runs/r16_group_placement.rst, section 6).
 
 ## Targets and results
 

@@ -33,10 +33,12 @@ release's commit. The top's integration is described in
 | release | commit | release run | layout |
 |---|---|---|---|
 | 1.0 | `5dcb13b` | r12 (`SIGNOFF_ARGS=--release make signoff` at `d70e67c`, whose design, layout and views `5dcb13b` holds) | groups in the south band and the channels (runs r11 to r14) |
-| 1.1 | the commit that records run r16 | r18, to follow (`SIGNOFF_ARGS=--release make signoff`) | groups in the east strip beside their ports (run r16 at `853b181`) |
+| 1.1 | `0b62db1` | r18 (`SIGNOFF_ARGS=--release make signoff` at `0b62db1`) | groups in the east strip beside their ports (runs r16 and r18) |
 
-Release 1.0 gave **SIGNOFF PASS** with the release bars and nothing open
-(runs/r12_release.rst). Release 1.1 is a layout revision of the same
+Each release run gave **SIGNOFF PASS** with the release bars and nothing
+open, and every own script passed (runs/r12_release.rst,
+runs/r18_release.rst). The commits after a release's commit change only
+documents and run records. Release 1.1 is a layout revision of the same
 netlist: the RTL, the constraints, the outline, the pins, the SRAM places
 and the power grid are those of 1.0. Global placement now holds each group
 to an area of the east strip beside its ports, the crossbar to the band
@@ -51,9 +53,9 @@ unchanged.
 Run r16 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
 `853b181`) gave **SIGNOFF PASS** with every own script passing, so
 `make signoff` exits with success, and `signoff/pending` is empty. The
-figures below come from it unless the table names another run.
-The release run of 1.1 with the release bars, run r18, starts from the
-commit that records these figures.
+figures below come from it unless the table names another run. Run r18,
+the release run of 1.1 at commit `0b62db1`, which records these figures,
+built the same layout and gave the same figures.
 
 Closed:
 - the groups' place: each group's registers stand in their area of the
@@ -99,8 +101,10 @@ Open:
   release does above 10,000 cells, are not part of the sign-off runs. On
   release 1.0's layout (run r15) four of their six parts gave no marker
   and two had not finished after 180 minutes. Run r17 runs them on release
-  1.1's layout with the time-out raised, and had not finished when these
-  figures were recorded.
+  1.1's layout with the time-out raised: the main deck and the same four
+  parts gave no marker, and parts 0 (179 front-end, seal ring, pad and
+  device rules) and 4 (latch-up rules LU.c and LU.c1) were still running
+  when this was written (runs/r17_extra_drc.rst).
 - Mutants 7 and 10 still count as survivors in the sign-off, whose proof
   gives up on the whole design. They take the reset from the valid bit of
   a bank's read tag and from the fill unit's input address. The project's

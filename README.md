@@ -37,8 +37,10 @@ release's commit. The top's integration is described in
 
 Each release run gave **SIGNOFF PASS** with the release bars and nothing
 open, and every own script passed (runs/r12_release.rst,
-runs/r18_release.rst). The commits after a release's commit change only
-documents and run records. Release 1.1 is a layout revision of the same
+runs/r18_release.rst). After `5dcb13b` the commits added testbench checks,
+proofs and the `drc-extra` target and then release 1.1's placement, and
+after `0b62db1` they change only documents and run records. Release 1.1
+is a layout revision of the same
 netlist: the RTL, the constraints, the outline, the pins, the SRAM places
 and the power grid are those of 1.0. Global placement now holds each group
 to an area of the east strip beside its ports, the crossbar to the band
@@ -59,10 +61,10 @@ built the same layout and gave the same figures.
 
 Closed:
 - the groups' place: each group's registers stand in their area of the
-  east strip (1,228 or 1,229 of 1,229 in each), the channels and the rows above the
-  SRAMs hold bank registers alone, and the floorplan check fails when a
-  group leaves its area (on release 1.0's placement and on a damaged
-  copy, in `make ci`);
+  east strip (1,228 or 1,229 of 1,229 in each), the channels and the rows
+  above the SRAMs hold bank registers alone, and the floorplan check fails
+  when a group leaves its area (on release 1.0's placement and on a
+  damaged copy, in `make ci`);
 - slack, load, slew and fanout limits, port buffers, clock trees, DRC,
   LVS, antennas, IR drop, equivalence, crossings, gate simulation,
   coverage and mutants in the sign-off command, in both modes at both

@@ -262,6 +262,16 @@ onto core-to-divided loads, with a group's registers spread over up to
 the crossing skew stays within 0.28 ns, and the padding of these loads
 fell to 1,875 cells.
 
+The channels and the rows above the columns now hold the banks' 2,269
+cells, 3,600 cells that feed no register (the SRAMs' input delay cells and
+the bank registers' clock leaves), 542 reset and scan-enable buffers that
+several units share, 517 repeaters on the read data toward the crossbar,
+and 33 cells of other units. In release 1.0 they also held 2,968 cells of
+groups 2 and 3, 712 of the scheduler and 243 of the fill unit.
+
+``runs/units_r14.png`` and ``runs/units.png`` colour the cells of each
+unit in the two layouts (``make layout-report`` with ``LAYOUT_PNG``).
+
 7. Checks on release 1.0
 ========================
 

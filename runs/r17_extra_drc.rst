@@ -20,14 +20,20 @@ r18.
 2. Result
 =========
 
-The main deck and four of the six parts of the extra rules finished
-without a marker. Parts 0 and 4 were still running when this record was
-written.
+The main deck and five of the six parts of the extra rules finished
+without a marker. Part 0, which had not finished within the 180 minutes of
+run r15, ran 174 minutes and gave no marker on any of its rules. Part 4
+was still running when this record was written.
+
+::
+
+    Number of DRC errors for maximum rule set: 0
+    2026-12-21 06:27:20 +0000: Memory Usage (5714972K) : KLayout DRC run for maximum ruleSet completed in 10425.72 seconds
 
 ======  ======================================================  ====================
 part    rules                                                   result
 ======  ======================================================  ====================
-0       179 rules, front end, seal ring, pads and devices       running
+0       179 rules, front end, seal ring, pads and devices       0 markers, 174 min
 1       LU.a (latch-up)                                         0 markers, 21 min
 2       LU.d (latch-up)                                         0 markers, 18 min
 3       LU.d1 (latch-up)                                        0 markers, 17 min
@@ -38,4 +44,5 @@ part    rules                                                   result
 3. Not checked
 ==============
 
-Parts 0 and 4 of the extra rules are unchecked until they finish.
+Part 4 of the extra rules (LU.c and LU.c1) is unchecked until it
+finishes.

@@ -103,10 +103,10 @@ Open:
   release does above 10,000 cells, are not part of the sign-off runs. On
   release 1.0's layout (run r15) four of their six parts gave no marker
   and two had not finished after 180 minutes. Run r17 runs them on release
-  1.1's layout with the time-out raised: the main deck and the same four
-  parts gave no marker, and parts 0 (179 front-end, seal ring, pad and
-  device rules) and 4 (latch-up rules LU.c and LU.c1) were still running
-  when this was written (runs/r17_extra_drc.rst).
+  1.1's layout with the time-out raised: the main deck and five parts gave
+  no marker, part 0 (179 front-end, seal ring, pad and device rules) after
+  174 minutes, and part 4 (latch-up rules LU.c and LU.c1) was still
+  running when this was written (runs/r17_extra_drc.rst).
 - Mutants 7 and 10 still count as survivors in the sign-off, whose proof
   gives up on the whole design. They take the reset from the valid bit of
   a bank's read tag and from the fill unit's input address. The project's

@@ -301,6 +301,6 @@ follow the new trees and paths.
 ==============
 
 The kit's extra DRC rules are not part of this run, as the sign-off leaves
-them out of a release of over 10,000 cells. Run r17 runs them on this
-layout. Mutants 7 and 10 remain survivors in the sign-off's count, as in
+them out of a release of over 10,000 cells. Run r17 ran them on this
+layout and found no marker. Mutants 7 and 10 remain survivors in the sign-off's count, as in
 release 1.0.

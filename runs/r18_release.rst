@@ -52,7 +52,8 @@ Every figure equals that of run r16 (section 6 of its record).
 ==============
 
 The kit's extra DRC rules were not run, as the sign-off leaves them out of
-a release of over 10,000 cells. Run r17 runs them on the same layout.
+a release of over 10,000 cells. Run r17 ran them on the same layout and
+found no marker.
 Mutants 7 and 10 survive in the sign-off's count (28 of 30, 93.3%), each
 argued in the README. The check ``lock`` had nothing to compare in the
 clone.

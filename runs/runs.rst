@@ -30,7 +30,7 @@ r13  5dcb13b  sign-off          +0.937    0         +0.073     \-        0      
 r14  17f355a  sign-off          +0.937    0         +0.073     \-        0             1,068,900   r14_mutant_checks.rst
 r15  d70e67c  extra DRC rules   \-        \-        \-         \-        2 parts open  \-          r15_extra_drc.rst
 r16  853b181  sign-off          +0.872    0         +0.106     3         0             1,041,368   r16_group_placement.rst
-r17  7fc0897  extra DRC rules   \-        \-        \-         \-        running       \-          r17_extra_drc.rst
+r17  7fc0897  extra DRC rules   \-        \-        \-         \-        0             \-          r17_extra_drc.rst
 r18  0b62db1  release sign-off  +0.872    0         +0.106     3         0             1,041,368   r18_release.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
@@ -42,6 +42,6 @@ router's markers. The row of r10 gives the whole sign-off of its run 6,
 whose layout run 8 of the same record changed before r11. Run r15 ran the
 DRC check alone, with the kit's extra rules, on the layout of r12. Run r16
 built the layout of release 1.1, with the groups in the east strip, and
-its overflow is that of its global route. Run r17 runs the DRC check alone,
-with the kit's extra rules, on the same layout, and run r18 is the release
-run of version 1.1.
+its overflow is that of its global route. Run r17 ran the DRC check alone,
+with the kit's extra rules, on the same layout, and found no marker. Run
+r18 is the release run of version 1.1.

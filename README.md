@@ -93,20 +93,19 @@ Closed:
   view check (18 of 18), each seen to fail on a damaged copy or, for the
   clock scripts, on the layout of r11 with a tightened limit
   (`TIMING_LIMIT`);
+- the kit's extra DRC rules on release 1.1's layout (run r17,
+  `make drc-extra`, 274 minutes): all 862 rules, the main deck and the
+  six extra parts, gave no marker, the two long parts after 174 and 265
+  minutes (runs/r17_extra_drc.rst). The sign-off runs leave these rules
+  out, as the configuration does above 10,000 cells;
 - hand-off views in [handoff/](handoff), within 7.3 ps of the routed
   block's own timing and held equal to the rebuilt ones by the sign-off's
   `rebuilt` check, and the integration notes for the ASIC top in
   [doc/integration.rst](doc/integration.rst).
 
 Open:
-- The kit's extra DRC rules, which the configuration leaves out as a
-  release does above 10,000 cells, are not part of the sign-off runs. On
-  release 1.0's layout (run r15) four of their six parts gave no marker
-  and two had not finished after 180 minutes. Run r17 runs them on release
-  1.1's layout with the time-out raised: the main deck and five parts gave
-  no marker, part 0 (179 front-end, seal ring, pad and device rules) after
-  174 minutes, and part 4 (latch-up rules LU.c and LU.c1) was still
-  running when this was written (runs/r17_extra_drc.rst).
+- The kit's extra DRC rules were never finished on release 1.0's layout:
+  in run r15 two of their six parts had not ended after 180 minutes.
 - Mutants 7 and 10 still count as survivors in the sign-off, whose proof
   gives up on the whole design. They take the reset from the valid bit of
   a bank's read tag and from the fill unit's input address. The project's
@@ -143,7 +142,7 @@ figures of run r16 (release 1.1), with those of runs r11 to r14 (release
 | size | about 31,000 cells | 34,268 synthesized (`SLICE_DEPTH` 2) | same netlist | sign-off |
 | starting utilization | 52% | 52.43% placed | 52.16% | floorplan check |
 | die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | same | sign-off |
-| DRC, LVS, router markers | none | clean, pass, 0 | clean, pass, 0 | sign-off |
+| DRC, LVS, router markers | none | clean, pass, 0; extra DRC rules clean (r17) | clean, pass, 0 | sign-off |
 
 The IR figure and the power behind it (28.61 mW in release 1.1, 29.45 mW
 in 1.0) use the SRAMs' typical-only power model, so they are estimates.

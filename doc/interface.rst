@@ -245,24 +245,48 @@ cycles with ``hreadyout`` low, because it crosses into the core clock.
 The following table lists the registers. Unlisted bits read 0. ``g`` is 0
 to 3 and ``k`` is 0 to 7.
 
-====================  ==========  ======  ==========================================================
+====================  ==========  ======  ===================================================================================================
 address               name        access  function
-====================  ==========  ======  ==========================================================
-0x000                 ID          R       [31:16] 0x4E4B, [15:8] version 1, [7:0] SLICE_DEPTH
+====================  ==========  ======  ===================================================================================================
+0x000                 ID          R       [31:16] 0x4E4B, [15:8] version (1 in release 1.1, 2 in release 1.2), [7:0] SLICE_DEPTH
 0x004                 CTRL        W       [3:0] START: 1 starts group g; reads 0
-0x008                 STATUS      R/W1C   [3:0] BUSY (R), [7:4] UNDERRUN (W1C), [11:8] WAITING (R)
+0x008                 STATUS      R/W1C   [3:0] BUSY (R), [7:4] UNDERRUN (W1C), [11:8] WAITING (R), [15:12] FAIL (R, release 1.2; reads 0 in release 1.1)
 0x00C                 FILL_DROPS  R/W     [15:0] fill words dropped, saturating at 0xFFFF; a write clears
 0x040 + 0x40 g        SHIFT_LEN   R/W     [15:0] shift cycles in each load
 0x044 + 0x40 g        LOADS       R/W     [15:0] loads in a run
 0x048 + 0x40 g        CAPTURE     R/W     [3:0] capture cycles after each load
 0x050 + 0x40 g + 4 k  CHAIN_LEN   R/W     [15:0] chain length of pin 8g + k
 0x200 + 4 j           FAIL_COUNT  R/W     [15:0] mismatches of scan-out pin j (gN_resp[j mod 4], N = j div 4), saturating at 0xFFFF; a write clears
-====================  ==========  ======  ==========================================================
+====================  ==========  ======  ===================================================================================================
 
 Every register resets to 0 with the core reset, except ID. A write to a
 register and a count into it in the same core cycle: the write wins.
 Writing 1 to a ``STATUS.UNDERRUN`` bit in the cycle in which it is set
 again leaves it set.
+
+``STATUS.FAIL[g]`` is 1 while any ``FAIL_COUNT`` of group ``g``'s scan-out
+pins (``j`` = 4g to 4g+3) is nonzero. It has no storage of its own, so
+clearing a pin's counter clears that pin's share of it, and a core reset
+clears it with the counters. Writes to it are ignored. Release 1.1 has no
+such field and reads 0 in ``STATUS[15:12]``.
+
+A register read is sampled in one core cycle, some cycles after the
+address phase, while the transfer waits with ``hreadyout`` low. A
+mismatch reaches its counter within two group clock periods after it is
+sampled on ``gN_resp``. A ``STATUS`` read therefore shows every mismatch
+sampled more than two group clock periods before its address phase, and
+none sampled after ``hreadyout`` rises to end it. Whether a mismatch
+sampled in between is seen is free, so a test program should read
+``FAIL`` while the groups it reads are idle, or allow for a count in
+flight. A clear has taken effect when its write completes with OKAY, so a
+``STATUS`` read issued after that returns the cleared share unless the
+pin has counted again since. A count and a clear of one pin in the same
+core cycle leave the counter at 0, as every write does against a count.
+Two transfers never meet in one core cycle, because the bridge carries one
+transfer at a time.
+
+Release 1.1 software that compares a whole ``STATUS`` word must mask bits
+15:12 in release 1.2.
 
 5.3 Handshake and errors
 ------------------------
@@ -311,14 +335,26 @@ values. The fabric side keeps answering, with ERROR, until the core side
 is ready again. A write that was in flight when the reset came has either
 taken effect before the reset or not at all, and is answered ERROR if its
 acknowledge did not reach the fabric before the core side lost ready.
+Every ``FAIL_COUNT`` is cleared, so ``STATUS.FAIL`` reads 0 in every
+read whose address phase follows the release of ``rst_core_n`` and which
+is answered OKAY. A read whose register sample was taken before the reset
+began can still complete with OKAY during or after a short reset, and then
+returns the values sampled before the reset. An access in the first
+``hclk`` cycle after ``rst_core_n`` is released is answered ERROR, because
+the core side is not yet ready (section 5.3).
 
 6.3 Fabric reset alone
 ----------------------
 
 ``hresetn`` clears the bridge's fabric side at an ``hclk`` edge, as
 AHB-Lite requires, and the slave samples the first address phase after the
-reset. Streaming, counters and registers are unaffected. A transfer that
-was in flight to the core side completes there.
+reset. Streaming, counters and registers are unaffected, ``STATUS.FAIL``
+included. A transfer whose request reached the core side before the
+``hclk`` edge at which ``hresetn`` is sampled low completes there. One
+whose request rises at that same edge may be lost, because the reset
+clears the request register asynchronously.
+An address phase in the first ``hclk`` cycle after ``hresetn`` is released
+is taken, and a ``STATUS`` read there returns the current ``FAIL``.
 
 6.4 Scan test
 -------------
@@ -327,3 +363,18 @@ With ``test_mode`` 1 the divided and fabric clocks come from ``clk_core``
 through the bypass muxes and the core reset synchronizer is bypassed. With
 ``test_se`` 1 every register of the block shifts on its chain from
 ``test_si[c]`` to ``test_so[c]``.
+
+In scan test ``test_mode`` stays at 1 and changes only while ``clk_core``
+is stopped. A tester applies a core reset there with ``clk_core`` stopped
+low, ``test_se`` 0 and a pulse on ``rst_core_n``. Because the synchronizer
+is bypassed, the reset acts at once and needs no clock edge. While
+``rst_core_n`` is low, and after it is released until the next
+``clk_core`` edge, the fill, request and group outputs hold their values in
+core reset (section 6.2), except that ``fill_ready`` follows
+``rst_core_n``. The pulse ends every
+bank read in flight: once ``clk_core`` runs again, in test mode with
+``test_se`` 0, no bank delivers a slice that was read before the pulse,
+and every pin buffer is empty. The block then behaves as after a
+functional core reset. In particular, with ``test_mode`` returned to 0
+while ``clk_core`` is stopped, a run that is configured and started over
+the bus streams exactly as one after a functional core reset.

@@ -922,3 +922,84 @@ the proofs of the lost-reset mutants.
 and runs the sign-off command and the scripts above. Until one such run
 passes, each miss is listed in ``signoff/pending`` with its figure. Each run
 is recorded with its commit and figures in the run table of the repository.
+
+15. Release 1.2
+===============
+
+15.1 Change
+-----------
+
+Release 1.2 adds a group fail summary to ``STATUS`` and reads version 2 in
+``ID`` (Namaka-SDS Interface Specification, sections 5.2 and 6.4). Both are
+combinational terms of the register read mux in ``sds_regs``, so the change
+adds no port, clock, flop, crossing or SRAM. ``FAIL[g]`` is the OR of the 64
+counter bits of group ``g``'s four scan-out pins. The only registers whose
+next state changes are bits 8, 9 and 12 to 15 of the bridge's read-data
+register (``u_ahb.read_q``), which samples the read mux on the core clock
+when the bridge strobes a read. The crossing of that register to the fabric
+clock is unchanged, because it is held from the strobe until the
+acknowledge, as every read bit is.
+
+Release 1.1's layout is frozen, so the change is made as an ECO on its
+routed database. ``rtl/`` and ``tb/`` stay as they are, and make still
+rebuilds release 1.1 from them. The RTL, model and testbench changes are
+patches in ``eco/`` that make applies to a copy in the build folder.
+
+15.2 ECO steps
+--------------
+
+The ECO runs as a make stage on a copy of release 1.1's routed database and
+saves a database after each step.
+
+1. The patched RTL is synthesized with the project's synthesis script and
+   settings, as release 1.1 was.
+2. The changed registers are found by an equivalence check of release
+   1.1's synthesized netlist against the patched one, with registers
+   paired by name. Synthesis restructures logic far from the change (a
+   structural comparison of the cones flags 5,878 of 10,681 registers), so
+   only a functional comparison finds the six bits of section 15.1. The
+   check must list every compare point that differs, and the stage fails
+   on any difference that is not a register's data input.
+3. The union of the changed registers' fan-in cones, cut at registers,
+   ports and macros, is copied from the patched netlist into the database.
+   Register and port names match between the netlists, while gate and net
+   names do not, so the cone's inputs are joined to the nets of the same
+   registers and ports in the database, and each register's data pin is
+   moved to the copy's output. Cells that then drive nothing are removed,
+   repeatedly, which takes out the old cone as far as it served only the
+   changed registers. The address decode of the read mux is shared with
+   the other 26 read bits, so most of it stays, and the copy adds its own.
+4. The new cells start at the mean place of the pins they connect to and
+   are legalized with every start cell locked. The copy adds loads to
+   address register outputs that already drive up to the fanout limit
+   (``cross_addr_q[3]`` from 8 to 13), so a load repair buffers the nets
+   that the ECO touched. Every other net, and every start cell, is held
+   unchanged in that repair.
+5. Only the nets whose pins changed or moved are routed again, globally
+   and then in detail. Antennas are repaired, and timing and load limits
+   are repaired on extracted wires where needed, as in release 1.1's last
+   stage. Fill goes back in and the GDS is written.
+
+15.3 Size and frozen items
+--------------------------
+
+The following table gives the bounds that the release 1.2 sign-off
+configuration sets, with their reasons. The cone figures come from the
+patched netlist of the ECO run.
+
+==================  ==========================================================
+figure              bound and reason
+==================  ==========================================================
+``cells_added``     the copied cones, plus buffers and antenna diodes that
+                    the repairs may add
+``cells_removed``   the old cones of the same registers
+``cells_moved``     0, because every start cell is locked
+``nets_rerouted``   the nets of the new cells, the register outputs that
+                    gain a load (counters, address and configuration
+                    registers), the changed data pins' nets and the removed
+                    cells' input nets
+==================  ==========================================================
+
+Ports, pin shapes and order, outline, clock tree and the placement of every
+start cell that stays are kept, and the frozen check compares each of them
+with release 1.1's routed database.

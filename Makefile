@@ -102,6 +102,12 @@ FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 
 VIEWS_DIR := $(BUILD)/flow/views
+
+ECO1_DIR           := $(BUILD)/eco1
+ECO1_SRC           := $(ECO1_DIR)/src
+ECO1_SYNTH_DIR     := $(ECO1_DIR)/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_CONES         := $(ECO1_DIR)/cones/cones.txt
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 EQ_DIR      := $(BUILD)/flow/equivalence
@@ -113,6 +119,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 CI_DIR    := $(BUILD)/ci
 
 include tools/tools.mk
+include tools/eco1.mk
 include flow/handoff.mk
 
 # Scripts read by each stage of the layout flow. The settings file is read
@@ -221,19 +228,44 @@ signoff:
 	$(MAKE) --no-print-directory handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  TIMING_DESIGN=$(FINAL_DEF) TIMING_SPEF=$(VIEWS_DIR)/spef \
-	    openroad -no_init -no_splash -exit scripts/timing/$$script.tcl || status=1; \
-	done; \
-	python3 scripts/scan/run_flush.py $(FINAL_NETLIST) || status=1; \
-	tests/scan/broken_copies.sh $(FINAL_NETLIST) || status=1; \
-	tools/fourstate.sh --netlist $(FINAL_NETLIST) || status=1; \
-	tests/fourstate/bad_reset.sh $(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory check-views-damage || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-damage || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
+	$(MAKE) --no-print-directory eco1-handoff-views || exit 1; \
+	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
+	exit $$status
+
+# The project's own checks of one routed layout: clock and crossing skew,
+# insertion, forwarded clocks, scan flush, four-state runs, views, and the
+# floorplan and scan targets
+CHECK_DEF       ?= $(FINAL_DEF)
+CHECK_NETLIST   ?= $(FINAL_NETLIST)
+CHECK_VIEWS     ?= $(VIEWS_DIR)
+CHECK_HANDOFF   ?= $(HANDOFF_DIR)
+CHECK_DB        ?= $(PLACE_RESULTS)/3_place.odb
+CHECK_DESIGN    ?= $(DESIGN_JSON)
+
+.PHONY: own-checks
+own-checks:
+	status=0; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  TIMING_DESIGN=$(CHECK_DEF) TIMING_SPEF=$(CHECK_VIEWS)/spef \
+	    openroad -no_init -no_splash -exit scripts/timing/$$script.tcl || status=1; \
+	done; \
+	python3 scripts/scan/run_flush.py $(CHECK_NETLIST) || status=1; \
+	tests/scan/broken_copies.sh $(CHECK_NETLIST) || status=1; \
+	DESIGN_JSON=$(CHECK_DESIGN) tools/fourstate.sh --netlist $(CHECK_NETLIST) || status=1; \
+	tests/fourstate/bad_reset.sh $(CHECK_NETLIST) || status=1; \
+	python3 scripts/check_views.py --views $(CHECK_VIEWS) --handoff $(CHECK_HANDOFF) --def $(CHECK_DEF) || status=1; \
+	for damage in lef-rename lib-remove; do \
+	  if python3 scripts/check_views.py --views $(CHECK_VIEWS) --handoff $(CHECK_HANDOFF) --def $(CHECK_DEF) \
+	      --no-timing --damage $$damage; then \
+	    echo "check_views.py passed a copy with $$damage"; \
+	    status=1; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory run-check-floorplan FLOORPLAN_CHECK_DB=$(CHECK_DB) || status=1; \
 	exit $$status
 
 # Layout, cell-density and unit pictures of the routed block for runs/
@@ -297,10 +329,110 @@ formal:
 	tests/formal/run.sh
 
 # --------------------------------------------------------------------------
+# Release 1.2: functional ECO on release 1.1's routed database
+# --------------------------------------------------------------------------
+
+# The patches in eco/ apply to a copy of the RTL and testbench, never to
+# rtl/ or tb/, so that the stages above still rebuild release 1.1.
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
+ECO1_CONFIG  := signoff/namaka_sds-eco1.toml
+
+.PHONY: eco1-source
+eco1-source:
+	flow/stage.sh $(STAMPS)/eco1_source.hash -o $(ECO1_SRC)/rtl/sds_regs.sv \
+	  rtl tb $(ECO1_PATCHES) \
+	  -- $(MAKE) --no-print-directory run-eco1-source
+
+.PHONY: run-eco1-source
+run-eco1-source:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) <$$patch || exit 1; \
+	done
+
+# The patched RTL goes through the same synthesis script and settings
+.PHONY: eco1-synth
+eco1-synth: eco1-source
+	flow/stage.sh $(STAMPS)/eco1_synth.hash -o $(ECO1_SYNTH_NETLIST) \
+	  eco/design.json $(ECO1_SRC)/rtl $(SDC) tools/synth.tcl tools/tools.mk \
+	  "parameters=$(RTL_PARAMETERS)" $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-synth DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO1_SYNTH_DIR)
+
+# Registers whose next state the patch changes, and their patched cones
+.PHONY: eco1-changed
+eco1-changed: eco1-synth synth
+	flow/stage.sh $(STAMPS)/eco1_changed.hash -o $(ECO1_DIR)/changed/changed.txt \
+	  $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) tools/eco1.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-eco1-changed
+
+.PHONY: eco1-cones
+eco1-cones: eco1-changed
+	flow/stage.sh $(STAMPS)/eco1_cones.hash -o $(ECO1_CONES) \
+	  $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO1_DIR)/changed/changed.txt scripts/eco_cones.py \
+	  -- $(MAKE) --no-print-directory run-eco1-cones
+
+.PHONY: run-eco1-cones
+run-eco1-cones:
+	mkdir -p $(dir $(ECO1_CONES))
+	python3 scripts/eco_cones.py $(addprefix --liberty ,$(SLOW_LIBS)) --changed $(ECO1_DIR)/changed/changed.txt \
+	  $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO1_CONES) $(dir $(ECO1_CONES))/report.txt
+
+# Cones into a copy of release 1.1's routed database, then the GDS
+.PHONY: eco1-layout
+eco1-layout: eco1-cones eco
+	flow/stage.sh $(STAMPS)/eco1_layout.hash -o $(ECO1_DB) \
+	  $(ECO_DB) $(ECO1_CONES) constraints flow/config.mk flow/eco1.tcl flow/modes.tcl tools/tools.mk tools/eco1.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-eco1-layout
+
+.PHONY: eco1-gds
+eco1-gds: eco1-layout
+	flow/stage.sh $(STAMPS)/eco1_gds.hash -o $(ECO1_FINAL_DIR)/$(TOP).gds -o $(ECO1_FINAL_DIR)/$(TOP).def \
+	  $(ECO1_DB) constraints $(FINAL_SCRIPTS) tools/tools.mk tools/eco1.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-eco1-final
+
+# Views of release 1.2, written as release 1.1's are
+ECO1_VIEWS_DIR   := $(ECO1_DIR)/views
+ECO1_HANDOFF_DIR := handoff/release-1.2
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco1
+
+.PHONY: eco1-views
+eco1-views: eco1-gds
+	flow/stage.sh $(STAMPS)/eco1_views.hash -o $(ECO1_VIEWS_DIR)/$(TOP).lef \
+	  $(ECO1_FINAL_DIR)/$(TOP).def $(ECO1_FINAL_DIR)/$(TOP).gds constraints flow/config.mk flow/views.tcl \
+	  tools/tools.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-views FINAL_DIR=$(ECO1_FINAL_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR)
+
+.PHONY: eco1-handoff-views
+eco1-handoff-views: eco1-views
+	rm -rf $(ECO1_VIEWS_DIR)/handoff
+	python3 scripts/handoff.py $(ECO1_VIEWS_DIR) $(ECO1_VIEWS_DIR)/handoff \
+	  --pin-table $(ECO1_VIEWS_DIR)/handoff/pin_table.rst
+
+.PHONY: eco1-handoff
+eco1-handoff: eco1-handoff-views
+	mkdir -p $(ECO1_HANDOFF_DIR)
+	rm -f $(ECO1_HANDOFF_DIR)/$(TOP)*
+	cp $(ECO1_VIEWS_DIR)/handoff/$(TOP)* $(ECO1_HANDOFF_DIR)/
+
+# Own checks on release 1.2's layout. Its placement check reads the ECO's
+# routed database, which holds release 1.1's placement and the new cells.
+ECO1_CHECKS = CHECK_DEF=$(ECO1_FINAL_DIR)/$(TOP).def CHECK_NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v \
+  CHECK_VIEWS=$(ECO1_VIEWS_DIR) CHECK_HANDOFF=$(ECO1_HANDOFF_DIR) CHECK_DB=$(ECO1_DB) \
+  CHECK_DESIGN=eco/design.json
+
+# The routed ECO netlist against the patched RTL
+.PHONY: eco1-equivalence
+eco1-equivalence: eco1-gds
+	$(MAKE) --no-print-directory run-equivalence DESIGN_JSON=eco/design.json \
+	  PLACE_NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v SYNTH_DIR=$(ECO1_SYNTH_DIR) EQ_DIR=$(ECO1_DIR)/equivalence
+
+# --------------------------------------------------------------------------
 # Housekeeping
 # --------------------------------------------------------------------------
 
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
-	  $(EQ_DIR) $(EARLY_DIR) $(STAMPS) $(CI_DIR)
+	  $(EQ_DIR) $(EARLY_DIR) $(STAMPS) $(CI_DIR) $(ECO1_DIR)

@@ -572,7 +572,10 @@ for {set group 0} {$group < 4} {incr group} {
     [expr {100 * $share}] [expr {100 * $group_share_min}]]
 }
 
-# The pin channels and the rows above the columns hold bank registers alone
+# The pin channels and the rows above the columns hold bank registers alone.
+# In a routed layout the tree step has fixed each clock gate where its sinks
+# are (Namaka-SDS Specification, section 8.4), so gates it placed are
+# listed apart.
 set lanes {}
 if {[llength $column_x] == 2} {
   set columns_west [lindex $column_x 0]
@@ -592,6 +595,7 @@ if {[llength $column_x] == 2} {
   lappend lanes [list [lindex $edges end 1] [$core yMax]]
 }
 set strangers {}
+set tree_gates {}
 set bank_registers 0
 foreach inst [$block getInsts] {
   if {![is_register $inst] || [[$inst getMaster] isBlock] || [llength $lanes] == 0} {
@@ -606,6 +610,8 @@ foreach inst [$block getInsts] {
     if {$y >= [lindex $lane 0] && $y < [lindex $lane 1]} {
       if {[regexp {^u_bank\d\\?/} [$inst getName]]} {
         incr bank_registers
+      } elseif {[$inst findITerm GCLK] ne "NULL" && [$inst getPlacementStatus] in {FIRM FIXED}} {
+        lappend tree_gates [$inst getName]
       } else {
         lappend strangers [$inst getName]
       }
@@ -614,7 +620,8 @@ foreach inst [$block getInsts] {
 }
 report [expr {[llength $lanes] == 3 && [llength $strangers] == 0}] channels \
   "[llength $lanes] channels and rows above the columns: $bank_registers bank registers,\
- [llength $strangers] others: [lrange $strangers 0 3]"
+ [llength $strangers] others: [lrange $strangers 0 3]; clock gates fixed by the tree step:\
+ [llength $tree_gates] [lrange $tree_gates 0 3]"
 
 # ==========================================================================
 # Scan chains

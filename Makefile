@@ -149,6 +149,9 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-damage
 	$(MAKE) --no-print-directory formal
+	$(MAKE) --no-print-directory eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco1
+	$(MAKE) --no-print-directory eco1-equivalence
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -281,10 +284,18 @@ pictures: gds
 LAYOUT_DEF ?= $(FINAL_DEF)
 LAYOUT_PNG ?=
 
+LAYOUT_START ?=
+
 .PHONY: layout-report
 layout-report:
 	openroad -python -no_init -no_splash scripts/layout_report.py -- $(LAYOUT_DEF) $(LEFS) \
-	  $(if $(LAYOUT_PNG),--png $(LAYOUT_PNG))
+	  $(if $(LAYOUT_PNG),--png $(LAYOUT_PNG)) $(if $(LAYOUT_START),--start $(LAYOUT_START))
+
+# Where release 1.2's new cells stand
+.PHONY: eco1-pictures
+eco1-pictures: eco1-gds
+	$(MAKE) --no-print-directory layout-report LAYOUT_DEF=$(ECO1_FINAL_DIR)/$(TOP).def \
+	  LAYOUT_START=$(FINAL_DEF) LAYOUT_PNG=runs/eco1_cells.png
 
 # --------------------------------------------------------------------------
 # Checks of the placed design

@@ -40,6 +40,7 @@ def arguments():
     parser.add_argument("def_file")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--png")
+    parser.add_argument("--start", help="DEF of the layout before an ECO: the picture shows the cells added since")
     parser.add_argument("--group-width", type=float, default=GROUP_WIDTH_UM)
     return parser.parse_args(argv)
 
@@ -266,7 +267,20 @@ COLOURS = {"u_group0": (220, 30, 30), "u_group1": (240, 140, 0), "u_group2": (20
            "macro": (60, 60, 60)}
 
 
-def picture(block, owner, path, scale=2.0):
+def start_cells(path):
+    names = set()
+    inside = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            names.add(line.split()[1].replace("\\", ""))
+    return names
+
+
+def picture(block, owner, path, scale=2.0, start=None):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     width = int(die.xMax() / dbu / scale) + 1
@@ -278,6 +292,8 @@ def picture(block, owner, path, scale=2.0):
             colour = COLOURS["macro"]
         elif master.getType() != "CORE" or master.isFiller():
             continue
+        elif start is not None:
+            colour = (220, 20, 20) if plain(inst.getName()) not in start else (215, 215, 215)
         else:
             unit = owner.get(inst.getName(), "none")
             colour = COLOURS["bank"] if unit.startswith("u_bank") else COLOURS.get(unit, (200, 200, 200))
@@ -424,7 +440,11 @@ def main():
     print("\nWire length: total %.0f um, group port paths %.0f um" % (total / dbu, port_paths(block) / dbu))
 
     if args.png:
-        picture(block, owner, args.png)
+        start = start_cells(args.start) if args.start else None
+        if start is not None:
+            added = [inst for inst in cells if plain(inst.getName()) not in start]
+            print("cells added since the start layout: %d" % len(added))
+        picture(block, owner, args.png, start=start)
         print("picture: " + args.png)
     if failed:
         print("note: a group has fewer than %.0f%% of its registers inside its area" % (100 * GROUP_SHARE_MIN))

@@ -899,7 +899,8 @@ follows.
      - utilization, keep-out, pin sides, macro orientation, eight chains
        within 5%, routing layers, at least 90% of each group's registers
        in its area (section 8.4) and only bank registers in the channels
-       and the north rows, failing on a copy with group 2 moved out
+       and the north rows (clock gates that the tree step fixed there are
+       listed apart), failing on a copy with group 2 moved out
    * - proofs of the lost-reset mutants that the sign-off leaves undecided
        (mutants 7 and 10)
      - each unit with the mutant equal to the original at its outputs in
@@ -916,10 +917,16 @@ an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, and proves the last netlist of that flow
 equal to the RTL. It also runs ``signoff run --early`` on the placed design
 and the floorplan and scan target check with its run on a damaged copy, and
-the proofs of the lost-reset mutants.
+the proofs of the lost-reset mutants. For release 1.2 it applies the
+patches, runs ``lock``, ``design`` and ``bench`` of the ECO's configuration,
+and builds the ECO on the routed release 1.1 database and proves its netlist
+equal to the patched RTL.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS outside CI
-and runs the sign-off command and the scripts above. Until one such run
+and runs the sign-off command and the scripts above. It then builds the
+release 1.2 ECO on that database and runs its configuration
+(``signoff/namaka_sds-eco1.toml``) and the same scripts on the ECO's
+layout. Until one such run
 passes, each miss is listed in ``signoff/pending`` with its figure. Each run
 is recorded with its commit and figures in the run table of the repository.
 

@@ -279,3 +279,160 @@ RTL, which were fixed in the RTL after the freeze.
        No crossing is added.
      - ``+test=reset_access``, also run inside ``+test=core_reset``
      - passed, bench of runs r11 and r12
+
+6. Review of release 1.2
+========================
+
+The release 1.2 change (``STATUS.FAIL`` and ID version 2, Interface
+Specification, sections 5.2, 6.2 to 6.4) and its ECO plan (Namaka-SDS
+Specification, section 15) were reviewed in the same way by a reviewer who
+had no part in the change and was given the requirements, the specification
+change and the plan. The following table lists the faults found and their
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E-1
+     - The plan took a register as changed when its cone differed in any
+       cell or connection between the frozen and patched synthesized
+       netlists. Synthesis restructures logic far from the change, so
+       5,878 of 10,681 registers differed, with 22,602 cells in their new
+       cones, and 1,378 of them had a hold cell on the data pin that the
+       copy would have orphaned.
+     - high
+     - Fixed. An equivalence check with registers paired by name finds the
+       changed registers, and the stage fails unless it lists every
+       differing compare point and each is a register's data input. It
+       finds the six read bits (specification, section 15.2).
+     - ECO stage ``eco1-changed``
+     - passed, run r19
+   * - E-2
+     - Copying whole cones duplicates the read mux's address decode, which
+       the other 26 read bits keep, so 609 cells come in and 260 go.
+       ``cross_addr_q[3]`` goes from 8 to 13 loads and five more address
+       nets pass the fanout limit of 8. The bound on rerouted nets named
+       only the counters.
+     - medium
+     - Fixed in the plan. The copy is the union of the six cones, a load
+       repair buffers only the touched nets (19 buffers), and the bound on
+       rerouted nets counts the address and configuration registers. A
+       smaller patch, cut at internal nets that match, is not attempted.
+     - sign-off ``electrical`` and ``goals`` of ``namaka_sds-eco1``
+     - passed, run r19
+   * - E-3
+     - A STATUS read is sampled with ``FAIL[1]`` at 1, and its acknowledge
+       is on its way to the fabric. A short core reset then clears the
+       counters, but the read-data register has no reset and keeps the
+       sample, so the read completes OKAY with ``STATUS[13]`` at 1 while
+       every counter is 0, against section 6.2 as first written.
+     - medium
+     - Fixed in the specification. A read whose sample was taken before
+       the reset returns that sample; every read whose address phase
+       follows the release reads ``FAIL`` 0 or is answered ERROR.
+     - ``+test=status_core_reset`` (a read in the first ``hclk`` cycle
+       after the release is answered ERROR, and the first OKAY reads 0)
+     - passed, bench of run r19
+   * - E-4
+     - The release 1.2 design file listed six bench runs that did not yet
+       exist, and the bench's STATUS check still required bits 31:12 to be
+       0, so ``+test=fails`` and any random run that leaves a counter
+       nonzero would fail. Release 1.1 software that compares a whole
+       STATUS word fails the same way.
+     - medium
+     - Fixed. The model gives ``FAIL``, the STATUS check compares it, the
+       six runs are written, and the Interface Specification (section 5.2)
+       tells software to mask bits 15:12.
+     - every bench run of ``namaka_sds-eco1``; ``+test=fail_status`` and
+       ``+test=fail_clear``
+     - passed, bench of run r19
+   * - E-5
+     - A repair after the copy may upsize a start cell that gains loads,
+       such as ``cross_addr_q[3]``, which then overlaps a neighbour or
+       moves, against a bound of no moved cell.
+     - low
+     - Fixed. Every start cell and every untouched net is held in the ECO's
+       load repair, and start cells are locked in legalization.
+     - sign-off ``frozen`` and the ``cells_resized`` and ``cells_moved``
+       goals
+     - passed, run r19
+   * - E-6
+     - The ordering of a STATUS read against a count was given in core
+       cycles, which the ports cannot see. A mismatch reaches its counter
+       two group clock periods after it is sampled (34.04 ns for groups 0
+       and 1, 68.08 ns for groups 2 and 3).
+     - low
+     - Fixed. Section 5.2 states the window at the ports: a mismatch
+       sampled more than two group periods before the address phase is
+       seen, one after ``hreadyout`` rises is not, and the order is free in
+       between.
+     - ``+test=status_coincidence``, with one mismatch placed on each core
+       edge from 13 before to 16 after the address phase
+     - passed, bench of run r19
+   * - E-7
+     - The ECO configuration had no ``[frozen]`` table, and its hand-off
+       entries compared release 1.1's views, so release 1.2's were never
+       built or checked.
+     - low
+     - Fixed. The configuration freezes ports, pins, pin order, outline,
+       clock tree and placement, and compares the views in
+       ``handoff/release-1.2`` with those built from the ECO's layout.
+     - sign-off ``frozen`` and ``rebuilt`` of ``namaka_sds-eco1``
+     - passed, run r19
+   * - E-8
+     - A FAIL_COUNT clear whose request rises at the same ``hclk`` edge at
+       which ``hresetn`` is sampled low: the request register is cleared
+       asynchronously, so the request becomes a pulse under 1 ns and the
+       clear is usually lost, against section 6.3 as first written.
+     - low
+     - Fixed in the specification. A transfer whose request reached the
+       core side before that edge completes, and one whose request rises
+       at that edge may be lost. The frozen RTL is unchanged.
+     - not tested, as the bench cannot place a request on that edge
+       without reading the bridge's internals
+     - open as a documented limit
+
+The reviewer also checked and found sound: the counters' fanout (at most
+6 loads, 7 after the change), the distance from the counters to the bridge
+(about 450 um, with 1.24 ns of setup to spare after synthesis), ``BUSY``
+against the last count, the crossing of the new bits to the fabric clock,
+a clear against its OKAY, an access in the first ``hclk`` cycle after a
+core reset, and the cone copy's hazards for the six bits (register names,
+scan multiplexers, multi-output cells, clock gates and tie cells).
+
+The release 1.2 testbench found one more fault, in the frozen RTL, which
+the following table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V-2
+     - A core reset in scan test, with ``clk_core`` stopped. Several RTL
+       assertions of the form ``a |=> $stable(b)`` with ``disable iff`` on
+       the core reset compare a value sampled before the pulse with one
+       after it, with no clock edge between (``a_run_*``,
+       ``a_half_phase_before_rise``, ``a_hold_*``, ``a_request_stable``).
+       ``a_run_toggle`` of ``sds_sched`` fired when the clock stopped just
+       after a half-rate phase.
+     - low
+     - None in the frozen RTL, as only the assertions are wrong and the
+       logic behaves as specified. ``+test=scan_reset`` stops the clock
+       only on the third core edge of a quarter-rate cycle with no request
+       waiting, so half-rate lane reads are never in flight at its pulses.
+     - ``+test=scan_reset`` (32 pulses, 16 with bank reads in flight, every
+       bank 3 to 5 times)
+     - open, listed

@@ -407,3 +407,31 @@ SRAMs' slow and fast Liberty views, and the kit characterizes the SRAM's
 fast view at -55 C against the cells' -40 C.
 
 The timing models agree with the routed block within 7.3 ps (section 9.3).
+
+11. Release 1.2
+===============
+
+Release 1.2 adds ``STATUS.FAIL`` (bits 15:12, one bit a group, 1 while any
+of the group's four ``FAIL_COUNT`` registers is nonzero) and reads version
+2 in ``ID`` (Namaka-SDS Interface Specification, section 5.2). Software
+that compares a whole ``STATUS`` word must mask bits 15:12. The change is an
+ECO on release 1.1's routed layout (Namaka-SDS Specification, section 15),
+so the following holds for the top.
+
+- The LEF of release 1.2 equals release 1.1's, antenna figures included,
+  and so do the pin table, the outline, the keep-out and the power pins.
+- No port, clock, reset, crossing or scan chain changed. The chains keep
+  their lengths (section 8), and the top's constraints by mode are
+  unchanged.
+- The Liberty models are rebuilt from the ECO's layout and stand in
+  ``handoff/release-1.2/``. The changed paths run from the address and
+  counter registers to the bridge's read-data register inside the core
+  clock, so no port arc depends on them.
+- The scan-test reset is now specified (Interface Specification, section
+  6.4): with ``test_mode`` 1 and ``clk_core`` stopped low, a pulse on
+  ``rst_core_n`` resets the core side at once, ends every bank read in
+  flight, and leaves the block as a functional core reset does.
+
+``make eco1-views`` rebuilds the GDS, the routed netlist and the SPEF of
+each corner of release 1.2, and ``make eco1-handoff`` the files of
+``handoff/release-1.2/``.

@@ -23,46 +23,90 @@ edge. [runs/units.png](runs/units.png) colours the cells by unit, and
 
 ## Releases
 
-Both releases are handed to the ASIC top as the files of
+Each release is handed to the ASIC top as the files of
 [handoff/](handoff) (abstract LEF, Liberty models of `func` and `shift` at
 slow and fast, the top's constraints by mode), with the GDS, the routed
 netlist and the SPEF of each corner rebuilt by `make views` at the
-release's commit. The top's integration is described in
+release's commit. Release 1.2's files stand in
+[handoff/release-1.2/](handoff/release-1.2) and are rebuilt by
+`make eco1-views`. The top's integration is described in
 [doc/integration.rst](doc/integration.rst).
 
 | release | commit | release run | layout |
 |---|---|---|---|
 | 1.0 | `5dcb13b` | r12 (`SIGNOFF_ARGS=--release make signoff` at `d70e67c`, whose design, layout and views `5dcb13b` holds) | groups in the south band and the channels (runs r11 to r14) |
 | 1.1 | `0b62db1` | r18 (`SIGNOFF_ARGS=--release make signoff` at `0b62db1`) | groups in the east strip beside their ports (runs r16 and r18) |
+| 1.2 | `6fc6310` | r20 (`SIGNOFF_ARGS=--record make signoff` at `6fc6310`; no run with the release bars) | release 1.1's layout with `STATUS.FAIL` added by an ECO (runs r19 and r20) |
 
-Each release run gave **SIGNOFF PASS** with the release bars and nothing
-open, and every own script passed (runs/r12_release.rst,
-runs/r18_release.rst). After `5dcb13b` the commits added testbench checks,
-proofs and the `drc-extra` target and then release 1.1's placement, and
-after `0b62db1` they change only documents and run records. Release 1.1
-is a layout revision of the same
-netlist: the RTL, the constraints, the outline, the pins, the SRAM places
-and the power grid are those of 1.0. Global placement now holds each group
-to an area of the east strip beside its ports, the crossbar to the band
-between the channel mouths and the groups, the bank cells to their own
-channels and the fill unit to the fill strip
-(runs/r16_group_placement.rst). Its LEF differs from 1.0's only in the
-antenna figures of the wires behind the pins, and the pin table is
-unchanged.
+The release runs of 1.0 and 1.1 gave **SIGNOFF PASS** with the release
+bars and nothing open, and every own script passed (runs/r12_release.rst,
+runs/r18_release.rst). Release 1.2's run r20 gave **SIGNOFF PASS** for
+both configurations, `namaka_sds` and `namaka_sds-eco1`, with every own
+script passing on both layouts, and recorded both configurations' figures.
+It was not repeated with the release bars, because the sign-off command
+does not take `--release` together with `--record`, and the ECO
+configuration's record had to be written first. After `5dcb13b` the
+commits added testbench checks, proofs and the `drc-extra` target and then
+release 1.1's placement; after `0b62db1` they add release 1.2; after
+`6fc6310` they change only documents, run records and pictures.
+
+Release 1.1 is a layout revision of the same netlist: the RTL, the
+constraints, the outline, the pins, the SRAM places and the power grid are
+those of 1.0. Global placement now holds each group to an area of the east
+strip beside its ports, the crossbar to the band between the channel
+mouths and the groups, the bank cells to their own channels and the fill
+unit to the fill strip (runs/r16_group_placement.rst). Its LEF differs from
+1.0's only in the antenna figures of the wires behind the pins, and the
+pin table is unchanged.
+
+Release 1.2 adds `STATUS.FAIL` (bits 15:12, a group's bit is 1 while any
+of its four fail counters is nonzero) and reads version 2 in `ID`, as a
+functional ECO on release 1.1's routed database (specification, section
+15; runs/r19_eco1.rst). `rtl/` and `tb/` stay as in 1.1, so `make` still
+rebuilds release 1.1, and the RTL, model and testbench changes are patches
+in [eco/](eco) that make applies to a copy. The ECO stage copies the
+patched cones of the six changed read-data bits into the routed database
+(628 cells added with 19 buffers, 260 removed, none moved or resized),
+reroutes only the touched nets and their neighbours, and has its own
+sign-off configuration, `signoff/namaka_sds-eco1.toml`, with the same
+limits, a `[frozen]` table against release 1.1's layout and bounds on the
+ECO's size. Its LEF equals release 1.1's, and its new cells are shown in
+[runs/eco1_cells.png](runs/eco1_cells.png).
 
 ## Status
 
-Run r16 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
-`853b181`) gave **SIGNOFF PASS** with every own script passing, so
-`make signoff` exits with success, and `signoff/pending` is empty. The
-figures below come from it unless the table names another run. Run r18,
-the release run of 1.1 at commit `0b62db1`, which records these figures,
-built the same layout and gave the same figures.
+Run r20 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
+`6fc6310`, with an empty `HOME`) rebuilt release 1.1 and then the release
+1.2 ECO, and gave **SIGNOFF PASS** for `namaka_sds` (30 checks) and for
+`namaka_sds-eco1` (31 checks, `frozen` and `lock` among them), with
+every own script passing on both layouts, so `make signoff` exits with
+success, and `signoff/pending` is empty. Release 1.1's routed DEF in r20 is
+the file of runs r16 and r18, and its figures are theirs. The figures below
+come from r20 unless the table names another run.
 
 Closed:
+- release 1.2 (`STATUS.FAIL`, ID version 2) as an ECO on release 1.1's
+  routed database: the ECO netlist is proved equal to the patched RTL by
+  the sign-off (`equiv`, `rtl`) and in `make ci`; the `frozen` check holds
+  ports, pin shapes and order, outline, clock tree and every start cell's
+  place, with the 260 removed cells listed; the ECO's goals bound cells
+  added (628 of at most 700), removed (260 of 526), moved and resized (0)
+  and nets rerouted (1,758 of at most 3,974);
+- release 1.2's testbench: eleven runs, which hold every run of release
+  1.1's bench and six new ones (each group failing alone and all together,
+  counters cleared one pin at a time, a mismatch on each core edge around
+  a `STATUS` read and a clear, each reset alone in mid-traffic with a
+  `STATUS` access in the first cycle after it ends, and 32 core resets in
+  scan test), coverage 100% of lines and branches, and 29 of 30 mutants
+  caught (96.7%) with 20 of 20 in control logic. Mutant 7 is caught by the
+  scan-test reset run, which the Interface Specification (section 6.4)
+  now defines;
+- the review of release 1.2 (Namaka-SDS Design Review, rows E-1 to E-8),
+  whose fixes stand in the specifications, the ECO stage and the bench;
 - the groups' place: each group's registers stand in their area of the
   east strip (1,228 or 1,229 of 1,229 in each), the channels and the rows
-  above the SRAMs hold bank registers alone, and the floorplan check fails
+  above the SRAMs hold bank registers alone (with one clock gate fixed
+  there by the tree step, listed below), and the floorplan check fails
   when a group leaves its area (on release 1.0's placement and on a
   damaged copy, in `make ci`);
 - slack, load, slew and fanout limits, port buffers, clock trees, DRC,
@@ -79,8 +123,8 @@ Closed:
 - clock trees that hold their balance when the netlist changes: the tree
   step measures each tree after the build and holds back the early ones
   at their roots (runs/r10_tree_balance.rst);
-- mutants: 28 of 30 caught (93.3%, bar 85%) and 20 of 20 in control
-  logic. Mutant 29, which reloads the request address while the port is
+- mutants of release 1.1, with its frozen bench: 28 of 30 caught (93.3%,
+  bar 85%) and 20 of 20 in control logic. Mutant 29, which reloads the request address while the port is
   idle, is caught by `+test=fill_order` since the Interface Specification
   states that the idle port holds the last request. Mutants 7 and 10 are
   proved equivalent in functional mode by the project's own proofs
@@ -98,22 +142,35 @@ Closed:
   six extra parts, gave no marker, the two long parts after 174 and 265
   minutes (runs/r17_extra_drc.rst). The sign-off runs leave these rules
   out, as the configuration does above 10,000 cells;
-- hand-off views in [handoff/](handoff), within 7.3 ps of the routed
-  block's own timing and held equal to the rebuilt ones by the sign-off's
+- hand-off views in [handoff/](handoff) and, for release 1.2, in
+  [handoff/release-1.2/](handoff/release-1.2), within 7.3 and 7.4 ps of
+  the routed blocks' own timing and held equal to the rebuilt ones by the sign-off's
   `rebuilt` check, and the integration notes for the ASIC top in
   [doc/integration.rst](doc/integration.rst).
 
 Open:
 - The kit's extra DRC rules were never finished on release 1.0's layout:
   in run r15 two of their six parts had not ended after 180 minutes.
-- Mutants 7 and 10 still count as survivors in the sign-off, whose proof
-  gives up on the whole design. They take the reset from the valid bit of
-  a bank's read tag and from the fill unit's input address. The project's
-  proofs (tests/formal) show each unit equal to its mutant at its outputs
-  in functional mode, with the core reset as its synchronizer gives it.
-  In test mode, where the reset bypasses the synchronizer, mutant 7
-  differs after a reset pulse without a clock edge. Streaming in test mode
-  is not specified, and no test covers it.
+- Mutant 10 survives in both configurations' counts, and mutant 7 in
+  release 1.1's, whose bench is frozen. Mutant 10 takes the reset from the
+  fill unit's input address, which only a reset valid bit qualifies and
+  which reloads at every clock edge, so no port tells it apart; the
+  project's proofs (tests/formal) show the fill unit equal to it in
+  functional mode. Mutant 7 is caught by release 1.2's scan-test reset
+  run.
+- Several RTL assertions of the frozen RTL misfire after a scan-test reset
+  pulse without a clock edge, as they compare values across it (design
+  review row V-2). `+test=scan_reset` therefore stops the clock only where
+  they hold, and half-rate lane reads are never in flight at its pulses.
+- A transfer whose request rises at the `hclk` edge at which `hresetn` is
+  sampled low may be lost (design review row E-8). The Interface
+  Specification (section 6.3) now says so, and no test places a request on
+  that edge.
+- No run with the release bars (`--release`) was made of release 1.2, and
+  the kit's extra DRC rules were not run on its layout.
+- The floorplan check on a routed layout lists apart one scheduler clock
+  gate that release 1.1's tree step fixed at the east end of a bank
+  channel (`u_sched/g_copy[3].u_copy_gate`), where its sinks are.
 - The total wire length grew by 16% (4.60 to 5.35 m in the sign-off's
   count), on the scheduler's nets to the groups, registers and bridge and
   inside the crossbar's band. No target limits it, and the power fell
@@ -122,33 +179,36 @@ Open:
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures of run r16 (release 1.1), with those of runs r11 to r14 (release
-1.0), which are equal, beside them.
+figures of release 1.2 (run r20) and release 1.1 (run r16, whose layout
+r20 rebuilt file for file), with those of runs r11 to r14 (release 1.0)
+beside them.
 
-| target | limit | release 1.1 (r16) | release 1.0 (r11 to r14) | source |
-|---|---|---|---|---|
-| setup, slow corner, both modes | slack >= 0 | +0.872 ns | +0.937 ns | sign-off |
-| hold, slow and fast, both modes | slack >= 0 | +0.106 ns | +0.073 ns | sign-off |
-| core insertion delay | <= 2.7 ns | 2.433 ns (slow) | 2.561 ns | own script |
-| divided insertion delay from the core root | <= 3.2 ns | half 2.280, quarter 2.343 ns (slow) | 2.687, 2.749 ns | own script |
-| skew within each clock | <= 0.6 ns | 0.288 ns (core, slow) | 0.263 ns (quarter) | own script |
-| core to divided skew over crossing registers | <= 0.6 ns | 0.280 ns (core to half, `shift`, slow) | 0.413 ns | own script |
-| group outputs against `gN_sclk` | <= 0.5 ns | 0.275 ns (slow) | 0.360 ns | own script |
-| group registers in their areas | >= 90% a group | 99.9 to 100% | 0% | floorplan check |
-| timing models against the routed block | 25 ps or 2% | within 7.3 ps | within 6 ps | own script |
-| static IR drop per rail | <= 3% | 0.06% (0.75 mV), estimate | 0.16% (1.95 mV) | sign-off |
-| drain rate, all groups shifting | >= 375 per 1000 cycles | 375 | 375 | bench `test=workload` |
-| fill rate | >= 1000 per 1000 cycles | 1000 | 1000 | bench `test=workload` |
-| size | about 31,000 cells | 34,268 synthesized (`SLICE_DEPTH` 2) | same netlist | sign-off |
-| starting utilization | 52% | 52.43% placed | 52.16% | floorplan check |
-| die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | same | sign-off |
-| DRC, LVS, router markers | none | clean, pass, 0; extra DRC rules clean (r17) | clean, pass, 0 | sign-off |
+| target | limit | release 1.2 (r20) | release 1.1 (r16) | release 1.0 (r11 to r14) | source |
+|---|---|---|---|---|---|
+| setup, slow corner, both modes | slack >= 0 | +0.876 ns | +0.872 ns | +0.937 ns | sign-off |
+| hold, slow and fast, both modes | slack >= 0 | +0.104 ns | +0.106 ns | +0.073 ns | sign-off |
+| core insertion delay | <= 2.7 ns | 2.436 ns (slow) | 2.433 ns (slow) | 2.561 ns | own script |
+| divided insertion delay from the core root | <= 3.2 ns | half 2.280, quarter 2.344 ns (slow) | half 2.280, quarter 2.343 ns (slow) | 2.687, 2.749 ns | own script |
+| skew within each clock | <= 0.6 ns | 0.288 ns (core, slow) | 0.288 ns (core, slow) | 0.263 ns (quarter) | own script |
+| core to divided skew over crossing registers | <= 0.6 ns | 0.289 ns (core to half, `shift`, slow) | 0.280 ns (core to half, `shift`, slow) | 0.413 ns | own script |
+| group outputs against `gN_sclk` | <= 0.5 ns | 0.275 ns (slow) | 0.275 ns (slow) | 0.360 ns | own script |
+| group registers in their areas | >= 90% a group | 99.9 to 100% | 99.9 to 100% | 0% | floorplan check |
+| timing models against the routed block | 25 ps or 2% | within 7.4 ps | within 7.3 ps | within 6 ps | own script |
+| static IR drop per rail | <= 3% | 0.06% (0.75 mV), estimate | 0.06% (0.75 mV), estimate | 0.16% (1.95 mV) | sign-off |
+| drain rate, all groups shifting | >= 375 per 1000 cycles | 375 | 375 | 375 | bench `test=workload` |
+| fill rate | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | bench `test=workload` |
+| size | about 31,000 cells | 34,377 synthesized (patched RTL) | 34,268 synthesized (`SLICE_DEPTH` 2) | same netlist | sign-off |
+| starting utilization | 52% | 52.43% placed (release 1.1's placement) | 52.43% placed | 52.16% | floorplan check |
+| die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | same | same | sign-off |
+| DRC, LVS, router markers | none | clean, pass, 0 | clean, pass, 0; extra DRC rules clean (r17) | clean, pass, 0 | sign-off |
 
-The IR figure and the power behind it (28.61 mW in release 1.1, 29.45 mW
-in 1.0) use the SRAMs' typical-only power model, so they are estimates.
-Release 1.1 carries 4,107 hold cells against 7,218 and 1,041,368 um2 of
-cells against 1,068,887 um2, and its wire is 16% longer
-(runs/r16_group_placement.rst, section 6).
+The IR figure and the power behind it (28.63 mW in release 1.2, 28.61
+mW in release 1.1, 29.45 mW in 1.0) use the SRAMs' typical-only power
+model, so they are estimates. Release 1.2 has 1,044,487 um2 of cells
+against release 1.1's 1,041,368 um2 and 5.40 m of wire against 5.35 m in
+the sign-off's count. Release 1.1 carries 4,107 hold cells against 7,218
+in 1.0 and 1,041,368 um2 of cells against 1,068,887 um2, and its wire is
+16% longer (runs/r16_group_placement.rst, section 6).
 
 ## Building and testing
 
@@ -161,10 +221,18 @@ It runs `signoff run signoff/namaka_sds.toml --only lock,design,bench`
 placement, the sign-off command's early check on the placed design, an
 equivalence proof of the placed netlist against the RTL, the floorplan and
 scan target check and its run on a copy with group 2 moved out of its
-area, which must fail.
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off and the project's own scripts; with `SIGNOFF_ARGS=--record`
-in the environment it also renews `runs/signoff.csv`. `make formal` runs
+area, which must fail. For release 1.2 it applies the patches of `eco/`,
+runs `lock`, `design` and `bench` of `signoff/namaka_sds-eco1.toml`, builds
+the ECO on the routed release 1.1 database and proves the ECO's netlist
+equal to the patched RTL. It took 18 minutes in a clean clone at `6fc6310`
+and 16 at `a026842`.
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+whole sign-off and the project's own scripts, then builds the release 1.2
+ECO and runs its configuration and the same scripts on the ECO's layout;
+with `SIGNOFF_ARGS=--record` in the environment it also renews
+`runs/signoff.csv`. `make eco1-gds` builds the ECO alone, `make
+eco1-handoff` rebuilds `handoff/release-1.2/`, and `make eco1-pictures`
+draws the ECO's new cells. `make formal` runs
 the proofs of the lost-reset mutants, which `make ci` and `make signoff`
 include, and `make drc-extra` runs the kit's extra DRC rules on the routed
 block, which takes several hours. `make handoff` rebuilds the files of
@@ -187,6 +255,7 @@ runs on OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `namaka_sds` |
 | `tb/` | reference model and self-checking testbench |
+| `eco/` | release 1.2 patches of the RTL, model and testbench, and its design file |
 | `tests/` | four-state reset check, scan shift harnesses, proofs of the lost-reset mutants, the damaged placement for the floorplan check, and the broken-copy checks |
 | `handoff/` | hand-off views for the ASIC top, generated by `make handoff` |
 | `constraints/` | SDC for modes `func` and `shift` |

@@ -324,14 +324,26 @@ check-floorplan-damage: place
 # does, on the routed block, with a copy of the configuration that turns
 # them on. Two of their parts run on one core for over three hours on this
 # block, past the default time-out, so the copy raises the sign-off's
-# patience to 12 (about 12 hours).
+# patience to 12 (about 12 hours). eco1-drc-extra runs them on release
+# 1.2's layout with the ECO's configuration.
+DRC_EXTRA_CONFIG ?= $(SIGNOFF_CONFIG)
+DRC_EXTRA_NAME   ?= drc_extra
+
 .PHONY: drc-extra
 drc-extra: gds
+	$(MAKE) --no-print-directory run-drc-extra
+
+.PHONY: eco1-drc-extra
+eco1-drc-extra: eco1-gds
+	$(MAKE) --no-print-directory run-drc-extra DRC_EXTRA_CONFIG=$(ECO1_CONFIG) DRC_EXTRA_NAME=eco1_drc_extra
+
+.PHONY: run-drc-extra
+run-drc-extra:
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
-	  -e 's/^design  *= "design.json"$$/&\npatience = 12/' $(SIGNOFF_CONFIG) >$(BUILD)/drc_extra.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra.toml
-	grep -q '^patience = 12$$' $(BUILD)/drc_extra.toml
-	signoff run $(BUILD)/drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra
+	  -e 's/^design  *= "[^"]*"$$/&\npatience = 12/' $(DRC_EXTRA_CONFIG) >$(BUILD)/$(DRC_EXTRA_NAME).toml
+	grep -q '^extra_rules = true$$' $(BUILD)/$(DRC_EXTRA_NAME).toml
+	grep -q '^patience = 12$$' $(BUILD)/$(DRC_EXTRA_NAME).toml
+	signoff run $(BUILD)/$(DRC_EXTRA_NAME).toml --only drc --out $(BUILD)/signoff/$(DRC_EXTRA_NAME)
 
 # Proofs of the two lost-reset mutants that sign-off leaves undecided, in
 # functional mode

@@ -34,6 +34,7 @@ r17  7fc0897  extra DRC rules   \-        \-        \-         \-        0      
 r18  0b62db1  release sign-off  +0.872    0         +0.106     3         0             1,041,368   r18_release.rst
 r19  754dd63  ECO, groups only  +0.876    0         +0.104     \-        0             1,044,487   r19_eco1.rst
 r20  6fc6310  ECO sign-off      +0.876    0         +0.104     \-        0             1,044,487   r19_eco1.rst
+r21  e92de2e  release sign-off  +0.876    0         +0.104     \-        0             1,044,487   r21_release.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
@@ -49,4 +50,6 @@ with the kit's extra rules, on the same layout, and found no marker. Run
 r18 is the release run of version 1.1. Runs r19 and r20 built release 1.2
 as an ECO on release 1.1's routed database; their rows give the ECO's
 layout, r19 from the sign-off's layout, logic and timing groups alone and
-r20 from a whole sign-off of both configurations.
+r20 from a whole sign-off of both configurations. Run r21 is the release
+run of version 1.2, which rebuilt both layouts file for file; its row
+gives the ECO's layout.

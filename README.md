@@ -36,19 +36,20 @@ release's commit. Release 1.2's files stand in
 |---|---|---|---|
 | 1.0 | `5dcb13b` | r12 (`SIGNOFF_ARGS=--release make signoff` at `d70e67c`, whose design, layout and views `5dcb13b` holds) | groups in the south band and the channels (runs r11 to r14) |
 | 1.1 | `0b62db1` | r18 (`SIGNOFF_ARGS=--release make signoff` at `0b62db1`) | groups in the east strip beside their ports (runs r16 and r18) |
-| 1.2 | `6fc6310` | r20 (`SIGNOFF_ARGS=--record make signoff` at `6fc6310`; no run with the release bars) | release 1.1's layout with `STATUS.FAIL` added by an ECO (runs r19 and r20) |
+| 1.2 | `e92de2e` | r21 (`SIGNOFF_ARGS=--release make signoff` at `e92de2e`) | release 1.1's layout with `STATUS.FAIL` added by an ECO (runs r19 to r21) |
 
 The release runs of 1.0 and 1.1 gave **SIGNOFF PASS** with the release
 bars and nothing open, and every own script passed (runs/r12_release.rst,
-runs/r18_release.rst). Release 1.2's run r20 gave **SIGNOFF PASS** for
-both configurations, `namaka_sds` and `namaka_sds-eco1`, with every own
-script passing on both layouts, and recorded both configurations' figures.
-It was not repeated with the release bars, because the sign-off command
-does not take `--release` together with `--record`, and the ECO
-configuration's record had to be written first. After `5dcb13b` the
-commits added testbench checks, proofs and the `drc-extra` target and then
-release 1.1's placement; after `0b62db1` they add release 1.2; after
-`6fc6310` they change only documents, run records and pictures.
+runs/r18_release.rst). Release 1.2's release run r21 rebuilt release 1.1
+and then the ECO, and gave **SIGNOFF PASS** with the release bars for
+both configurations, `namaka_sds` and `namaka_sds-eco1`, with nothing open
+and every own script passing on both layouts (runs/r21_release.rst). Its
+figures are those that run r20 recorded for both configurations at
+`6fc6310`, whose design, layouts and views `e92de2e` holds. After
+`5dcb13b` the commits added testbench checks, proofs and the `drc-extra`
+target and then release 1.1's placement; after `0b62db1` they add release
+1.2; after `e92de2e` they add the `eco1-drc-extra` target and change only
+documents and run records.
 
 Release 1.1 is a layout revision of the same netlist: the RTL, the
 constraints, the outline, the pins, the SRAM places and the power grid are
@@ -80,13 +81,18 @@ Run r20 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
 1.2 ECO, and gave **SIGNOFF PASS** for `namaka_sds` (30 checks) and for
 `namaka_sds-eco1` (31 checks, `frozen` and `lock` among them), with
 every own script passing on both layouts, so `make signoff` exits with
-success, and `signoff/pending` is empty. Release 1.1's routed DEF in r20 is
-the file of runs r16 and r18, and its figures are theirs. The figures below
-come from r20 unless the table names another run.
+success, and `signoff/pending` is empty. Run r21, the release run
+(`SIGNOFF_ARGS=--release make signoff` in a clean clone at `e92de2e`),
+rebuilt both routed DEFs file for file and gave **SIGNOFF PASS** with the
+release bars for `namaka_sds` (31 checks) and `namaka_sds-eco1` (32
+checks), every own script passing on both layouts. Release 1.1's routed
+DEF in r20 and r21 is the file of runs r16 and r18, and its figures are
+theirs. The figures below come from r20, repeated by r21, unless the
+table names another run.
 
 Closed:
 - release 1.2 (`STATUS.FAIL`, ID version 2) as an ECO on release 1.1's
-  routed database: the ECO netlist is proved equal to the patched RTL by
+  routed database, signed off with the release bars (run r21): the ECO netlist is proved equal to the patched RTL by
   the sign-off (`equiv`, `rtl`) and in `make ci`; the `frozen` check holds
   ports, pin shapes and order, outline, clock tree and every start cell's
   place, with the 260 removed cells listed; the ECO's goals bound cells
@@ -166,8 +172,8 @@ Open:
   sampled low may be lost (design review row E-8). The Interface
   Specification (section 6.3) now says so, and no test places a request on
   that edge.
-- No run with the release bars (`--release`) was made of release 1.2, and
-  the kit's extra DRC rules were not run on its layout.
+- The kit's extra DRC rules have not been run to their end on release
+  1.2's layout (`make eco1-drc-extra`).
 - The floorplan check on a routed layout lists apart one scheduler clock
   gate that release 1.1's tree step fixed at the east end of a bank
   channel (`u_sched/g_copy[3].u_copy_gate`), where its sinks are.
@@ -179,7 +185,7 @@ Open:
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures of release 1.2 (run r20) and release 1.1 (run r16, whose layout
+figures of release 1.2 (run r20, repeated by the release run r21) and release 1.1 (run r16, whose layout
 r20 rebuilt file for file), with those of runs r11 to r14 (release 1.0)
 beside them.
 
@@ -235,7 +241,8 @@ eco1-handoff` rebuilds `handoff/release-1.2/`, and `make eco1-pictures`
 draws the ECO's new cells. `make formal` runs
 the proofs of the lost-reset mutants, which `make ci` and `make signoff`
 include, and `make drc-extra` runs the kit's extra DRC rules on the routed
-block, which takes several hours. `make handoff` rebuilds the files of
+block, which takes several hours (`make eco1-drc-extra` on release 1.2's).
+`make handoff` rebuilds the files of
 `handoff/` and the pin table, `make check-views` compares the views,
 `make layout-report` gives each unit's place, the tile densities, the hold
 cells by path class and the wire length of the routed block, and

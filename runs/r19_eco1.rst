@@ -186,4 +186,5 @@ the ECO configuration had to be written first, and a whole run of both
 configurations takes about two and a half hours. The first start of run
 r20 gave both flags and stopped with ``SIGNOFF ERROR: CI and releases
 compare figures with the record``, and was started again with
-``--record`` alone.
+``--record`` alone. Run r21 made the release-bar run of release 1.2 afterwards, at
+``e92de2e``, and passed (runs/r21_release.rst).

@@ -92,8 +92,9 @@ table names another run.
 
 Closed:
 - release 1.2 (`STATUS.FAIL`, ID version 2) as an ECO on release 1.1's
-  routed database, signed off with the release bars (run r21): the ECO netlist is proved equal to the patched RTL by
-  the sign-off (`equiv`, `rtl`) and in `make ci`; the `frozen` check holds
+  routed database, signed off with the release bars (run r21): the ECO
+  netlist is proved equal to the patched RTL by the sign-off (`equiv`,
+  `rtl`) and in `make ci`; the `frozen` check holds
   ports, pin shapes and order, outline, clock tree and every start cell's
   place, with the 260 removed cells listed; the ECO's goals bound cells
   added (628 of at most 700), removed (260 of 526), moved and resized (0)

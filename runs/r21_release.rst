@@ -80,7 +80,8 @@ three broken inputs seen to fail). Every figure equals that of run r20
 
 The kit's extra DRC rules were not run by the sign-off, which leaves them
 out of a release of over 10,000 cells; run r17 ran them on release 1.1's
-layout; on release 1.2's they have not been run to their end. Mutant 10
+layout, and run r22 on release 1.2's (runs/r22_extra_drc.rst), with no
+marker. Mutant 10
 survives in both configurations' counts and mutant 7 in release 1.1's,
 each argued in the README. Both ``lock`` checks found none of the 24
 locked files missing or changed.

@@ -147,8 +147,11 @@ Closed:
 - the kit's extra DRC rules on release 1.1's layout (run r17,
   `make drc-extra`, 274 minutes): all 862 rules, the main deck and the
   six extra parts, gave no marker, the two long parts after 174 and 265
-  minutes (runs/r17_extra_drc.rst). The sign-off runs leave these rules
-  out, as the configuration does above 10,000 cells;
+  minutes (runs/r17_extra_drc.rst), and on release 1.2's layout (run r22,
+  `make eco1-drc-extra`, 261 minutes), with no marker either, the long
+  parts after 179 and 254 minutes (runs/r22_extra_drc.rst). The sign-off
+  runs leave these rules out, as the configuration does above 10,000
+  cells;
 - hand-off views in [handoff/](handoff) and, for release 1.2, in
   [handoff/release-1.2/](handoff/release-1.2), within 7.3 and 7.4 ps of
   the routed blocks' own timing and held equal to the rebuilt ones by the sign-off's
@@ -173,8 +176,6 @@ Open:
   sampled low may be lost (design review row E-8). The Interface
   Specification (section 6.3) now says so, and no test places a request on
   that edge.
-- The kit's extra DRC rules have not been run to their end on release
-  1.2's layout (`make eco1-drc-extra`).
 - The floorplan check on a routed layout lists apart one scheduler clock
   gate that release 1.1's tree step fixed at the east end of a bank
   channel (`u_sched/g_copy[3].u_copy_gate`), where its sinks are.
@@ -207,7 +208,7 @@ beside them.
 | size | about 31,000 cells | 34,377 synthesized (patched RTL) | 34,268 synthesized (`SLICE_DEPTH` 2) | same netlist | sign-off |
 | starting utilization | 52% | 52.43% placed (release 1.1's placement) | 52.43% placed | 52.16% | floorplan check |
 | die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | same | same | sign-off |
-| DRC, LVS, router markers | none | clean, pass, 0 | clean, pass, 0; extra DRC rules clean (r17) | clean, pass, 0 | sign-off |
+| DRC, LVS, router markers | none | clean, pass, 0; extra DRC rules clean (r22) | clean, pass, 0; extra DRC rules clean (r17) | clean, pass, 0 | sign-off |
 
 The IR figure and the power behind it (28.63 mW in release 1.2, 28.61
 mW in release 1.1, 29.45 mW in 1.0) use the SRAMs' typical-only power

@@ -232,8 +232,8 @@ scan target check and its run on a copy with group 2 moved out of its
 area, which must fail. For release 1.2 it applies the patches of `eco/`,
 runs `lock`, `design` and `bench` of `signoff/namaka_sds-eco1.toml`, builds
 the ECO on the routed release 1.1 database and proves the ECO's netlist
-equal to the patched RTL. It took 18 minutes in a clean clone at `6fc6310`
-and 16 at `a026842`.
+equal to the patched RTL. It took 18 minutes in a clean clone at `6fc6310`,
+16 at `a026842` and 12 at `bc15566`.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off and the project's own scripts, then builds the release 1.2
 ECO and runs its configuration and the same scripts on the ECO's layout;

@@ -103,11 +103,6 @@ FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 
 VIEWS_DIR := $(BUILD)/flow/views
 
-ECO1_DIR           := $(BUILD)/eco1
-ECO1_SRC           := $(ECO1_DIR)/src
-ECO1_SYNTH_DIR     := $(ECO1_DIR)/synth
-ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
-ECO1_CONES         := $(ECO1_DIR)/cones/cones.txt
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 EQ_DIR      := $(BUILD)/flow/equivalence
@@ -119,7 +114,6 @@ FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 CI_DIR    := $(BUILD)/ci
 
 include tools/tools.mk
-include tools/eco1.mk
 include flow/handoff.mk
 
 # Scripts read by each stage of the layout flow. The settings file is read
@@ -149,9 +143,6 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-damage
 	$(MAKE) --no-print-directory formal
-	$(MAKE) --no-print-directory eco1-source
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco1
-	$(MAKE) --no-print-directory eco1-equivalence
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -234,9 +225,6 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-damage || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
-	$(MAKE) --no-print-directory eco1-handoff-views || exit 1; \
-	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
 	exit $$status
 
 # The project's own checks of one routed layout: clock and crossing skew,
@@ -291,12 +279,6 @@ layout-report:
 	openroad -python -no_init -no_splash scripts/layout_report.py -- $(LAYOUT_DEF) $(LEFS) \
 	  $(if $(LAYOUT_PNG),--png $(LAYOUT_PNG)) $(if $(LAYOUT_START),--start $(LAYOUT_START))
 
-# Where release 1.2's new cells stand
-.PHONY: eco1-pictures
-eco1-pictures: eco1-gds
-	$(MAKE) --no-print-directory layout-report LAYOUT_DEF=$(ECO1_FINAL_DIR)/$(TOP).def \
-	  LAYOUT_START=$(FINAL_DEF) LAYOUT_PNG=runs/eco1_cells.png
-
 # --------------------------------------------------------------------------
 # Checks of the placed design
 # --------------------------------------------------------------------------
@@ -324,18 +306,13 @@ check-floorplan-damage: place
 # does, on the routed block, with a copy of the configuration that turns
 # them on. Two of their parts run on one core for over three hours on this
 # block, past the default time-out, so the copy raises the sign-off's
-# patience to 12 (about 12 hours). eco1-drc-extra runs them on release
-# 1.2's layout with the ECO's configuration.
+# patience to 12 (about 12 hours).
 DRC_EXTRA_CONFIG ?= $(SIGNOFF_CONFIG)
 DRC_EXTRA_NAME   ?= drc_extra
 
 .PHONY: drc-extra
 drc-extra: gds
 	$(MAKE) --no-print-directory run-drc-extra
-
-.PHONY: eco1-drc-extra
-eco1-drc-extra: eco1-gds
-	$(MAKE) --no-print-directory run-drc-extra DRC_EXTRA_CONFIG=$(ECO1_CONFIG) DRC_EXTRA_NAME=eco1_drc_extra
 
 .PHONY: run-drc-extra
 run-drc-extra:
@@ -352,110 +329,10 @@ formal:
 	tests/formal/run.sh
 
 # --------------------------------------------------------------------------
-# Release 1.2: functional ECO on release 1.1's routed database
-# --------------------------------------------------------------------------
-
-# The patches in eco/ apply to a copy of the RTL and testbench, never to
-# rtl/ or tb/, so that the stages above still rebuild release 1.1.
-ECO1_PATCHES := eco/rtl.patch eco/tb.patch
-ECO1_CONFIG  := signoff/namaka_sds-eco1.toml
-
-.PHONY: eco1-source
-eco1-source:
-	flow/stage.sh $(STAMPS)/eco1_source.hash -o $(ECO1_SRC)/rtl/sds_regs.sv \
-	  rtl tb $(ECO1_PATCHES) \
-	  -- $(MAKE) --no-print-directory run-eco1-source
-
-.PHONY: run-eco1-source
-run-eco1-source:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) <$$patch || exit 1; \
-	done
-
-# The patched RTL goes through the same synthesis script and settings
-.PHONY: eco1-synth
-eco1-synth: eco1-source
-	flow/stage.sh $(STAMPS)/eco1_synth.hash -o $(ECO1_SYNTH_NETLIST) \
-	  eco/design.json $(ECO1_SRC)/rtl $(SDC) tools/synth.tcl tools/tools.mk \
-	  "parameters=$(RTL_PARAMETERS)" $(STAGE_SETTINGS) \
-	  -- $(MAKE) --no-print-directory run-synth DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO1_SYNTH_DIR)
-
-# Registers whose next state the patch changes, and their patched cones
-.PHONY: eco1-changed
-eco1-changed: eco1-synth synth
-	flow/stage.sh $(STAMPS)/eco1_changed.hash -o $(ECO1_DIR)/changed/changed.txt \
-	  $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) tools/eco1.mk $(STAGE_SETTINGS) \
-	  -- $(MAKE) --no-print-directory run-eco1-changed
-
-.PHONY: eco1-cones
-eco1-cones: eco1-changed
-	flow/stage.sh $(STAMPS)/eco1_cones.hash -o $(ECO1_CONES) \
-	  $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO1_DIR)/changed/changed.txt scripts/eco_cones.py \
-	  -- $(MAKE) --no-print-directory run-eco1-cones
-
-.PHONY: run-eco1-cones
-run-eco1-cones:
-	mkdir -p $(dir $(ECO1_CONES))
-	python3 scripts/eco_cones.py $(addprefix --liberty ,$(SLOW_LIBS)) --changed $(ECO1_DIR)/changed/changed.txt \
-	  $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO1_CONES) $(dir $(ECO1_CONES))/report.txt
-
-# Cones into a copy of release 1.1's routed database, then the GDS
-.PHONY: eco1-layout
-eco1-layout: eco1-cones eco
-	flow/stage.sh $(STAMPS)/eco1_layout.hash -o $(ECO1_DB) \
-	  $(ECO_DB) $(ECO1_CONES) constraints flow/config.mk flow/eco1.tcl flow/modes.tcl tools/tools.mk tools/eco1.mk $(STAGE_SETTINGS) \
-	  -- $(MAKE) --no-print-directory run-eco1-layout
-
-.PHONY: eco1-gds
-eco1-gds: eco1-layout
-	flow/stage.sh $(STAMPS)/eco1_gds.hash -o $(ECO1_FINAL_DIR)/$(TOP).gds -o $(ECO1_FINAL_DIR)/$(TOP).def \
-	  $(ECO1_DB) constraints $(FINAL_SCRIPTS) tools/tools.mk tools/eco1.mk $(STAGE_SETTINGS) \
-	  -- $(MAKE) --no-print-directory run-eco1-final
-
-# Views of release 1.2, written as release 1.1's are
-ECO1_VIEWS_DIR   := $(ECO1_DIR)/views
-ECO1_HANDOFF_DIR := handoff/release-1.2
-ECO1_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco1
-
-.PHONY: eco1-views
-eco1-views: eco1-gds
-	flow/stage.sh $(STAMPS)/eco1_views.hash -o $(ECO1_VIEWS_DIR)/$(TOP).lef \
-	  $(ECO1_FINAL_DIR)/$(TOP).def $(ECO1_FINAL_DIR)/$(TOP).gds constraints flow/config.mk flow/views.tcl \
-	  tools/tools.mk $(STAGE_SETTINGS) \
-	  -- $(MAKE) --no-print-directory run-views FINAL_DIR=$(ECO1_FINAL_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR)
-
-.PHONY: eco1-handoff-views
-eco1-handoff-views: eco1-views
-	rm -rf $(ECO1_VIEWS_DIR)/handoff
-	python3 scripts/handoff.py $(ECO1_VIEWS_DIR) $(ECO1_VIEWS_DIR)/handoff \
-	  --pin-table $(ECO1_VIEWS_DIR)/handoff/pin_table.rst
-
-.PHONY: eco1-handoff
-eco1-handoff: eco1-handoff-views
-	mkdir -p $(ECO1_HANDOFF_DIR)
-	rm -f $(ECO1_HANDOFF_DIR)/$(TOP)*
-	cp $(ECO1_VIEWS_DIR)/handoff/$(TOP)* $(ECO1_HANDOFF_DIR)/
-
-# Own checks on release 1.2's layout. Its placement check reads the ECO's
-# routed database, which holds release 1.1's placement and the new cells.
-ECO1_CHECKS = CHECK_DEF=$(ECO1_FINAL_DIR)/$(TOP).def CHECK_NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v \
-  CHECK_VIEWS=$(ECO1_VIEWS_DIR) CHECK_HANDOFF=$(ECO1_HANDOFF_DIR) CHECK_DB=$(ECO1_DB) \
-  CHECK_DESIGN=eco/design.json
-
-# The routed ECO netlist against the patched RTL
-.PHONY: eco1-equivalence
-eco1-equivalence: eco1-gds
-	$(MAKE) --no-print-directory run-equivalence DESIGN_JSON=eco/design.json \
-	  PLACE_NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v SYNTH_DIR=$(ECO1_SYNTH_DIR) EQ_DIR=$(ECO1_DIR)/equivalence
-
-# --------------------------------------------------------------------------
 # Housekeeping
 # --------------------------------------------------------------------------
 
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
-	  $(EQ_DIR) $(EARLY_DIR) $(STAMPS) $(CI_DIR) $(ECO1_DIR)
+	  $(EQ_DIR) $(EARLY_DIR) $(STAMPS) $(CI_DIR)

@@ -37,14 +37,13 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=chains",
-      "+test=fails",
+      "+test=chains,fill_order",
+      "+test=fails,fail_status,fail_clear",
       "+test=underrun",
-      "+test=fill_order",
       "+test=reset_fills",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=coincidence",
+      "+test=core_reset,status_core_reset,scan_reset",
+      "+test=fabric_reset,status_fabric_reset",
+      "+test=coincidence,status_coincidence",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

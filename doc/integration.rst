@@ -432,6 +432,7 @@ so the following holds for the top.
   ``rst_core_n`` resets the core side at once, ends every bank read in
   flight, and leaves the block as a functional core reset does.
 
-``make eco1-views`` rebuilds the GDS, the routed netlist and the SPEF of
-each corner of release 1.2, and ``make eco1-handoff`` the files of
-``handoff/release-1.2/``.
+At commit ``e92de2e``, ``make eco1-views`` rebuilds the GDS, the routed
+netlist and the SPEF of each corner of release 1.2, and ``make
+eco1-handoff`` the files of ``handoff/release-1.2/``. Later commits carry
+release 1.2's RTL in ``rtl/`` and no longer build the ECO.

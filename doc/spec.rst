@@ -951,6 +951,8 @@ Release 1.1's layout is frozen, so the change is made as an ECO on its
 routed database. ``rtl/`` and ``tb/`` stay as they are, and make still
 rebuilds release 1.1 from them. The RTL, model and testbench changes are
 patches in ``eco/`` that make applies to a copy in the build folder.
+After release 1.2 the patches were merged into ``rtl/`` and ``tb/``, and
+the ECO is rebuilt only from release 1.2's commit (``e92de2e``).
 
 15.2 ECO steps
 --------------

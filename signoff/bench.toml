@@ -2,10 +2,20 @@
 # bench.toml : testbench runs at the larger slice depth
 # ==========================================================================
 
-# The same bench with three slices per pin, on the runs that load the banks
-# hardest: equal slot numbers meeting at one bank, and the sustained workload.
+# The same bench with three slices per pin, on every run that design.json
+# gives at the default depth of two.
 [[extra_bench]]
 top      = "namaka_sds_tb"
 files    = ["tb/sds_model.sv", "tb/namaka_sds_tb.sv"]
 defines  = ["SDS_SLICE_DEPTH=3"]
-plusargs = ["+test=coincidence", "+test=workload"]
+plusargs = ["+test=workload",
+            "+test=registers",
+            "+test=chains,fill_order",
+            "+test=fails,fail_status,fail_clear",
+            "+test=underrun",
+            "+test=reset_fills",
+            "+test=core_reset,status_core_reset,scan_reset",
+            "+test=fabric_reset,status_fabric_reset",
+            "+test=coincidence,status_coincidence",
+            "+test=random +seed=1",
+            "+test=random +seed=2"]

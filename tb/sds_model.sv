@@ -23,7 +23,8 @@ package sds_model;
   localparam logic [11:0] ADDR_STATUS     = 12'h008;
   localparam logic [11:0] ADDR_FILL_DROPS = 12'h00C;
   localparam logic [15:0] ID_CODE         = 16'h4E4B;
-  localparam logic [7:0]  ID_VERSION      = 8'd1;
+  localparam logic [7:0]  ID_VERSION      = 8'd2;
+  localparam int          STATUS_FAIL     = 12;
 
   typedef enum int {
     REG_NONE,
@@ -319,6 +320,114 @@ package sds_model;
         position = 0;
         load++;
       end
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------------
+  // Fail counters and STATUS.FAIL
+  // ------------------------------------------------------------------------
+  // STATUS.FAIL from the FAIL_COUNT registers that are nonzero
+  function automatic logic [3:0] fail_summary(logic [FAIL_PINS-1:0] nonzero);
+    logic [3:0] s;
+    for (int g = 0; g < GROUPS; g++) s[g] = |nonzero[4 * g +: 4];
+    return s;
+  endfunction
+
+  // Mismatches of each scan-out pin, counted at the core edge that samples
+  // them. A clear or a read acts in one core cycle between its address
+  // phase and its completion, so the model keeps the sample edges of the
+  // recent mismatches and answers with the bounds that this window leaves.
+  class fail_model;
+    localparam int HISTORY = 1024;
+
+    longint pruned[FAIL_PINS];
+    longint horizon[FAIL_PINS];
+    longint edges[FAIL_PINS][$];
+    longint base_low[FAIL_PINS];
+    longint base_high[FAIL_PINS];
+    bit     too_old;
+
+    function new();
+      too_old = 1'b0;
+      for (int j = 0; j < FAIL_PINS; j++) begin
+        pruned[j]    = 0;
+        horizon[j]   = 0;
+        base_low[j]  = 0;
+        base_high[j] = 0;
+      end
+    endfunction
+
+    // The count of a mismatch is taken to land within two cycles of the
+    // pin's group clock after its sample edge, which the specification
+    // leaves open
+    function int count_lag(int j);
+      return (j < 8) ? 4 : 8;
+    endfunction
+
+    // A mismatch driven for the sample at a later core edge. Edges older
+    // than the history are folded into one count.
+    function void mismatch(int j, longint sample_edge);
+      edges[j].push_back(sample_edge);
+      while (edges[j][0] < sample_edge - HISTORY) begin
+        horizon[j] = edges[j].pop_front();
+        pruned[j]++;
+      end
+    endfunction
+
+    // Mismatches of pin j sampled at or before a core edge
+    function longint at(int j, longint core_edge);
+      longint n;
+      if (core_edge < horizon[j]) too_old = 1'b1;
+      n = pruned[j] + edges[j].size();
+      for (int i = edges[j].size() - 1; i >= 0; i--) begin
+        if (edges[j][i] <= core_edge) break;
+        n--;
+      end
+      return n;
+    endfunction
+
+    // A core reset drops every count, and the samples still to come with
+    // the runs
+    function void core_reset(longint core_edge);
+      for (int j = 0; j < FAIL_PINS; j++) begin
+        while (edges[j].size() > 0 && edges[j][edges[j].size() - 1] > core_edge) void'(edges[j].pop_back());
+        base_low[j]  = at(j, core_edge);
+        base_high[j] = base_low[j];
+      end
+    endfunction
+
+    // A clear of pin j whose transfer ran between two core edges. Samples
+    // after its completion are always kept, and those whose count may land
+    // after its address phase may be kept.
+    function void cleared(int j, longint address_edge, longint done_edge);
+      base_high[j] = at(j, address_edge - count_lag(j));
+      base_low[j]  = at(j, done_edge);
+    endfunction
+
+    // Bounds of FAIL_COUNT j read by a transfer between two core edges
+    function int count_low(int j, longint address_edge);
+      longint n;
+      n = at(j, address_edge - count_lag(j)) - base_low[j];
+      return (n < 0) ? 0 : saturate(n);
+    endfunction
+
+    function int count_high(int j, longint done_edge);
+      longint n;
+      n = at(j, done_edge) - base_high[j];
+      return (n < 0) ? 0 : saturate(n);
+    endfunction
+
+    // STATUS.FAIL bits that the read must show, and those it may show
+    function logic [3:0] fail_must(longint address_edge);
+      logic [FAIL_PINS-1:0] nonzero;
+      for (int j = 0; j < FAIL_PINS; j++) nonzero[j] = count_low(j, address_edge) > 0;
+      return fail_summary(nonzero);
+    endfunction
+
+    function logic [3:0] fail_may(longint done_edge);
+      logic [FAIL_PINS-1:0] nonzero;
+      for (int j = 0; j < FAIL_PINS; j++) nonzero[j] = count_high(j, done_edge) > 0;
+      return fail_summary(nonzero);
     endfunction
   endclass
 

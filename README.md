@@ -28,8 +28,8 @@ Each release is handed to the ASIC top as the files of
 slow and fast, the top's constraints by mode), with the GDS, the routed
 netlist and the SPEF of each corner rebuilt by `make views` at the
 release's commit. Release 1.2's files stand in
-[handoff/release-1.2/](handoff/release-1.2) and are rebuilt by
-`make eco1-views`. The top's integration is described in
+[handoff/release-1.2/](handoff/release-1.2), as released. The top's
+integration is described in
 [doc/integration.rst](doc/integration.rst).
 
 | release | commit | release run | layout |
@@ -37,6 +37,17 @@ release's commit. Release 1.2's files stand in
 | 1.0 | `5dcb13b` | r12 (`SIGNOFF_ARGS=--release make signoff` at `d70e67c`, whose design, layout and views `5dcb13b` holds) | groups in the south band and the channels (runs r11 to r14) |
 | 1.1 | `0b62db1` | r18 (`SIGNOFF_ARGS=--release make signoff` at `0b62db1`) | groups in the east strip beside their ports (runs r16 and r18) |
 | 1.2 | `e92de2e` | r21 (`SIGNOFF_ARGS=--release make signoff` at `e92de2e`) | release 1.1's layout with `STATUS.FAIL` added by an ECO (runs r19 to r21) |
+
+The head of `main` now carries release 1.2's function in `rtl/` and
+`tb/` and builds the next base-layer revision from it, so it no longer
+rebuilds the earlier layouts. Each earlier release is rebuilt from its own
+commit in a clean checkout:
+
+| release | checkout | command | what it rebuilds |
+|---|---|---|---|
+| 1.0 | `git checkout 5dcb13b` | `make views` (`make signoff` for the whole sign-off) | the routed block, GDS, netlist, SPEF and the views of `handoff/` |
+| 1.1 | `git checkout 0b62db1` | `make views` (`make signoff` for the whole sign-off) | the same for release 1.1 |
+| 1.2 | `git checkout e92de2e` | `make eco1-views` (`make signoff` for release 1.1 and then the ECO's sign-off) | release 1.1's layout, then the ECO on it, with its GDS, netlist, SPEF and views |
 
 The release runs of 1.0 and 1.1 gave **SIGNOFF PASS** with the release
 bars and nothing open, and every own script passed (runs/r12_release.rst,
@@ -63,9 +74,10 @@ pin table is unchanged.
 Release 1.2 adds `STATUS.FAIL` (bits 15:12, a group's bit is 1 while any
 of its four fail counters is nonzero) and reads version 2 in `ID`, as a
 functional ECO on release 1.1's routed database (specification, section
-15; runs/r19_eco1.rst). `rtl/` and `tb/` stay as in 1.1, so `make` still
-rebuilds release 1.1, and the RTL, model and testbench changes are patches
-in [eco/](eco) that make applies to a copy. The ECO stage copies the
+15; runs/r19_eco1.rst). At its commit `rtl/` and `tb/` stay as in 1.1,
+and the RTL, model and testbench changes are patches in `eco/` that make
+applies to a copy; on the head they stand merged into `rtl/` and `tb/`.
+The ECO stage copies the
 patched cones of the six changed read-data bits into the routed database
 (628 cells added with 19 buffers, 260 removed, none moved or resized),
 reroutes only the touched nets and their neighbours, and has its own
@@ -229,21 +241,16 @@ It runs `signoff run signoff/namaka_sds.toml --only lock,design,bench`
 placement, the sign-off command's early check on the placed design, an
 equivalence proof of the placed netlist against the RTL, the floorplan and
 scan target check and its run on a copy with group 2 moved out of its
-area, which must fail. For release 1.2 it applies the patches of `eco/`,
-runs `lock`, `design` and `bench` of `signoff/namaka_sds-eco1.toml`, builds
-the ECO on the routed release 1.1 database and proves the ECO's netlist
-equal to the patched RTL. It took 18 minutes in a clean clone at `6fc6310`,
-16 at `a026842` and 12 at `bc15566`.
+area, which must fail, and the proofs of the lost-reset mutants. It took
+12 minutes in a clean clone at `bc15566`, before the merge of release 1.2
+into `rtl/` and `tb/`.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
-whole sign-off and the project's own scripts, then builds the release 1.2
-ECO and runs its configuration and the same scripts on the ECO's layout;
-with `SIGNOFF_ARGS=--record` in the environment it also renews
-`runs/signoff.csv`. `make eco1-gds` builds the ECO alone, `make
-eco1-handoff` rebuilds `handoff/release-1.2/`, and `make eco1-pictures`
-draws the ECO's new cells. `make formal` runs
+whole sign-off and the project's own scripts; with
+`SIGNOFF_ARGS=--record` in the environment it also renews
+`runs/signoff.csv`. `make formal` runs
 the proofs of the lost-reset mutants, which `make ci` and `make signoff`
 include, and `make drc-extra` runs the kit's extra DRC rules on the routed
-block, which takes several hours (`make eco1-drc-extra` on release 1.2's).
+block, which takes several hours.
 `make handoff` rebuilds the files of
 `handoff/` and the pin table, `make check-views` compares the views,
 `make layout-report` gives each unit's place, the tile densities, the hold
@@ -264,7 +271,6 @@ runs on OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `namaka_sds` |
 | `tb/` | reference model and self-checking testbench |
-| `eco/` | release 1.2 patches of the RTL, model and testbench, and its design file |
 | `tests/` | four-state reset check, scan shift harnesses, proofs of the lost-reset mutants, the damaged placement for the floorplan check, and the broken-copy checks |
 | `handoff/` | hand-off views for the ASIC top, generated by `make handoff` |
 | `constraints/` | SDC for modes `func` and `shift` |

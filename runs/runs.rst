@@ -36,6 +36,7 @@ r19  754dd63  ECO, groups only  +0.876    0         +0.104     \-        0      
 r20  6fc6310  ECO sign-off      +0.876    0         +0.104     \-        0             1,044,487   r19_eco1.rst
 r21  e92de2e  release sign-off  +0.876    0         +0.104     \-        0             1,044,487   r21_release.rst
 r22  b2c1a44  extra DRC rules   \-        \-        \-         \-        0             \-          r22_extra_drc.rst
+r23  e92de2e  breakdown         +0.876    0         +0.104     \-        0             1,044,487   r23_breakdown.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
@@ -54,4 +55,6 @@ layout, r19 from the sign-off's layout, logic and timing groups alone and
 r20 from a whole sign-off of both configurations. Run r21 is the release
 run of version 1.2, which rebuilt both layouts file for file; its row
 gives the ECO's layout. Run r22 ran the DRC check alone, with the kit's extra
-rules, on release 1.2's layout, and found no marker.
+rules, on release 1.2's layout, and found no marker. Run r23 read release 1.2's layout and the instance power of its release
+run r21 by unit and cell class, as the start of release 1.3, and ran no
+flow.

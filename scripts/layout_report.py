@@ -450,4 +450,5 @@ def main():
         print("note: a group has fewer than %.0f%% of its registers inside its area" % (100 * GROUP_SHARE_MIN))
 
 
-main()
+if __name__ == "__main__":
+    main()

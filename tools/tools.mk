@@ -232,3 +232,59 @@ if not found:
 open(target, "w").write(head + ");" + body)
 endef
 export DROP_OUTPUT
+
+# --------------------------------------------------------------------------
+# Equivalence with release 1.2's RTL
+# --------------------------------------------------------------------------
+
+# The reference is release 1.2's RTL and the candidate this revision's
+# synthesized netlist, in functional mode (scan enable and test mode held at
+# 0). A clock gate of the candidate may stand for the load enable that the
+# reference writes, and registers pair by function, since the gated words
+# have new names. With RELEASE_EQ_DAMAGE=1 the candidate's first two
+# configuration words swap their gate enables, and the check must fail.
+RELEASE_EQ_DAMAGE ?= 0
+
+.PHONY: run-release-equivalence
+run-release-equivalence:
+	rm -rf $(RELEASE_EQ_DIR)
+	mkdir -p $(RELEASE_EQ_DIR)/in
+	cp $(SLOW_LIBS) $(RELEASE_EQ_DIR)/in/
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  $(addprefix -I ,$(RELEASE_RTL_INCLUDES)) --remove-port $(SCAN_OUT) \
+	  --findings $(RELEASE_EQ_DIR)/in/ref.findings \
+	  -o $(RELEASE_EQ_DIR)/in/ref.v $(RELEASE_RTL_FILES) >$(RELEASE_EQ_DIR)/ref.log 2>&1 \
+	  || { tail -n 40 $(RELEASE_EQ_DIR)/ref.log; exit 1; }
+	python3 -c "$$DROP_OUTPUT" $(SYNTH_NETLIST) $(RELEASE_EQ_DIR)/in/netlist.v $(SCAN_OUT)
+	if [ "$(RELEASE_EQ_DAMAGE)" = 1 ]; then \
+	  python3 scripts/swap_gate_enables.py $(RELEASE_EQ_DIR)/in/netlist.v \
+	    'u_regs/g_group[0].u_shift_len/u_gate/u_cell' 'u_regs/g_group[0].u_loads/u_gate/u_cell'; \
+	fi
+	{ \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'in/$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(EQ_CLOCKS))]"; \
+	  echo "constants: {$(SCAN_ENABLE): 0, test_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} >$(RELEASE_EQ_DIR)/job.yaml
+	cd "$$(realpath $(RELEASE_EQ_DIR))" && { status=0; $(EQCHECK) --config job.yaml >run.log 2>&1 || status=$$?; echo $$status >exit_code; }
+	status=$$(cat $(RELEASE_EQ_DIR)/exit_code); \
+	grep -h 'Verdict' $(RELEASE_EQ_DIR)/run.log || true; \
+	if [ "$(RELEASE_EQ_DAMAGE)" = 1 ]; then \
+	  [ "$$status" = 1 ] || { echo "release equivalence: the damaged netlist gave exit $$status, not 1 (not equivalent)"; exit 1; }; \
+	  echo "release equivalence: the damaged netlist fails, as it must"; \
+	else \
+	  [ "$$status" = 0 ] || { tail -n 20 $(RELEASE_EQ_DIR)/run.log; echo "release equivalence: exit $$status"; exit 1; }; \
+	fi

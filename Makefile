@@ -109,6 +109,11 @@ EQ_DIR      := $(BUILD)/flow/equivalence
 EQ_CLOCKS   := clk_core hclk
 EQ_BUDGET_S := 1800
 
+RELEASE_EQ_DIR       := $(BUILD)/flow/release_equivalence
+RELEASE_RTL_DIR      := tests/cases/release-1.2
+RELEASE_RTL_FILES    := $(addprefix $(RELEASE_RTL_DIR)/,$(filter-out rtl/sds_regs_word.sv,$(RTL_FILES)))
+RELEASE_RTL_INCLUDES := $(RELEASE_RTL_DIR)/rtl
+
 EARLY_DIR       := $(BUILD)/flow/early
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 CI_DIR    := $(BUILD)/ci
@@ -143,6 +148,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-damage
 	$(MAKE) --no-print-directory formal
+	$(MAKE) --no-print-directory release-equivalence
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -225,6 +231,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-damage || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
+	$(MAKE) --no-print-directory release-equivalence || status=1; \
 	exit $$status
 
 # The project's own checks of one routed layout: clock and crossing skew,
@@ -288,6 +295,16 @@ equivalence: place
 	flow/stage.sh $(STAMPS)/equivalence.hash -o $(EQ_DIR)/report.json \
 	  $(PLACE_NETLIST) $(RTL_FILES) $(RTL_INCLUDES) $(SYNTH_DIR)/stages tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-equivalence
+
+# Release 1.2's RTL against this revision's synthesized netlist in
+# functional mode, and the same proof on a damaged copy, which must fail
+.PHONY: release-equivalence
+release-equivalence: synth
+	flow/stage.sh $(STAMPS)/release_equivalence.hash -o $(RELEASE_EQ_DIR)/report.json \
+	  $(SYNTH_NETLIST) $(RELEASE_RTL_DIR) scripts/swap_gate_enables.py tools/tools.mk $(STAGE_SETTINGS) \
+	  -- $(MAKE) --no-print-directory run-release-equivalence
+	$(MAKE) --no-print-directory run-release-equivalence RELEASE_EQ_DAMAGE=1 \
+	  RELEASE_EQ_DIR=$(RELEASE_EQ_DIR)_damaged
 
 # Sign-off reads the project's own files as well, so this check always runs.
 .PHONY: early

@@ -8,6 +8,7 @@
     "rtl/sds_clkgate.sv",
     "rtl/sds_sync2.sv",
     "rtl/sds_ahb.sv",
+    "rtl/sds_regs_word.sv",
     "rtl/sds_regs.sv",
     "rtl/sds_failcnt.sv",
     "rtl/sds_sram_512x64.sv",

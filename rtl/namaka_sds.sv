@@ -146,6 +146,7 @@ module namaka_sds
   ) u_regs (
     .clk_core     (clk_core),
     .core_rst_n   (core_rst_n),
+    .test_se      (test_se),
     .reg_valid    (reg_valid),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -167,6 +168,7 @@ module namaka_sds
   sds_failcnt u_failcnt (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
+    .test_se       (test_se),
     .fail          (fail),
     .half_phase    (half_phase),
     .quarter_phase (quarter_phase),

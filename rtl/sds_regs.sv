@@ -7,6 +7,7 @@ module sds_regs #(
 ) (
   input  logic                  clk_core,
   input  logic                  core_rst_n,
+  input  logic                  test_se,
   input  logic                  reg_valid,
   input  logic                  reg_write,
   input  logic [11:0]           reg_addr,
@@ -53,29 +54,47 @@ module sds_regs #(
   // Group configuration
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      shift_len <= '0;
-      loads     <= '0;
-      capture   <= '0;
-      chain_len <= '0;
-    end else if (write_strobe) begin
-      for (int g = 0; g < 4; g++) begin
-        if (word_addr == 12'(GROUP_BASE + GROUP_STRIDE * g + SHIFT_LEN_OFF)) begin
-          shift_len[g] <= reg_wdata[15:0];
-        end
-        if (word_addr == 12'(GROUP_BASE + GROUP_STRIDE * g + LOADS_OFF)) begin
-          loads[g] <= reg_wdata[15:0];
-        end
-        if (word_addr == 12'(GROUP_BASE + GROUP_STRIDE * g + CAPTURE_OFF)) begin
-          capture[g] <= reg_wdata[3:0];
-        end
-        for (int k = 0; k < 8; k++) begin
-          if (word_addr == 12'(GROUP_BASE + GROUP_STRIDE * g + CHAIN_LEN_OFF + 4 * k)) begin
-            chain_len[g][k] <= reg_wdata[15:0];
-          end
-        end
-      end
+  // Each configuration word loads only when it is written, so a clock gate
+  // per word takes the place of its load enable.
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    localparam logic [11:0] BASE = 12'(GROUP_BASE + GROUP_STRIDE * g);
+
+    sds_regs_word #(.WIDTH(16)) u_shift_len (
+      .clk_core    (clk_core),
+      .core_rst_n  (core_rst_n),
+      .test_se     (test_se),
+      .load        (write_strobe && word_addr == 12'(BASE + SHIFT_LEN_OFF)),
+      .data        (reg_wdata[15:0]),
+      .q           (shift_len[g])
+    );
+
+    sds_regs_word #(.WIDTH(16)) u_loads (
+      .clk_core    (clk_core),
+      .core_rst_n  (core_rst_n),
+      .test_se     (test_se),
+      .load        (write_strobe && word_addr == 12'(BASE + LOADS_OFF)),
+      .data        (reg_wdata[15:0]),
+      .q           (loads[g])
+    );
+
+    sds_regs_word #(.WIDTH(4)) u_capture (
+      .clk_core    (clk_core),
+      .core_rst_n  (core_rst_n),
+      .test_se     (test_se),
+      .load        (write_strobe && word_addr == 12'(BASE + CAPTURE_OFF)),
+      .data        (reg_wdata[3:0]),
+      .q           (capture[g])
+    );
+
+    for (genvar k = 0; k < 8; k++) begin : g_chain
+      sds_regs_word #(.WIDTH(16)) u_chain_len (
+        .clk_core    (clk_core),
+        .core_rst_n  (core_rst_n),
+        .test_se     (test_se),
+        .load        (write_strobe && word_addr == 12'(BASE + CHAIN_LEN_OFF + 4 * k)),
+        .data        (reg_wdata[15:0]),
+        .q           (chain_len[g][k])
+      );
     end
   end
 
@@ -117,12 +136,26 @@ module sds_regs #(
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic fill_drops_clear;
+  logic fill_drops_load;
+  logic fill_drops_clk;
+
+  assign fill_drops_clear = write_strobe && word_addr == FILL_DROPS_ADDR;
+  assign fill_drops_load  = fill_drops_clear || (fill_drop && fill_drops_q != 16'hFFFF);
+
+  sds_clkgate u_fill_drops_gate (
+    .clk         (clk_core),
+    .enable      (fill_drops_load),
+    .test_enable (test_se),
+    .gclk        (fill_drops_clk)
+  );
+
+  always_ff @(posedge fill_drops_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fill_drops_q <= '0;
-    end else if (write_strobe && word_addr == FILL_DROPS_ADDR) begin
+    end else if (fill_drops_clear) begin
       fill_drops_q <= '0;
-    end else if (fill_drop && fill_drops_q != 16'hFFFF) begin
+    end else begin
       fill_drops_q <= fill_drops_q + 16'd1;
     end
   end
@@ -179,3 +212,4 @@ module sds_regs #(
   end
 
 endmodule
+

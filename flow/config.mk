@@ -120,6 +120,10 @@ export CTS_EARLY_TAP_DELAY  =
 export CTS_CORE_DELAY       = sg13g2_buf_2 sg13g2_buf_16
 export CTS_FABRIC_TAP_DELAY = sg13g2_dlygate4sd3_1
 
+# The half-rate and quarter-rate trees' median sinks land this far (ns)
+# ahead of the core tree's, as useful skew for hold at the crossings
+export CTS_DIVIDED_LEAD = 0.15
+
 # Timing is repaired in the hook, after the constraints are read again with
 # the tree built, so that port budgets count from the tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -127,8 +131,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SHIFT_SDC              = $(PROJECT_DIR)/constraints/shift.sdc
 export FLOW_DIR
 
-# Hold into the SRAM inputs needs a margin at both corners
-export HOLD_SLACK_MARGIN = 0.1
+# Hold repair keeps this margin (ns) at both corners. Sign-off's hold slack
+# came out within 5 ps of the margin in releases 1.1 and 1.2 (0.104 ns for
+# 0.1), and every ten picoseconds of it cost some 300 hold cells on the
+# SRAM inputs alone.
+export HOLD_SLACK_MARGIN = 0.05
 
 # --------------------------------------------------------------------------
 # Routing

@@ -522,6 +522,14 @@ set balance_cells {
   sg13g2_buf_1         0.10
 }
 set balance_step 0.05
+set root_buffer sg13g2_buf_16
+set root_buffer_delay 0.10
+
+# The divided trees land CTS_DIVIDED_LEAD ahead of the core tree. Hold
+# across the crossings binds from the core to the divided registers, whose
+# setup has a whole divided period, so the lead takes hold cells off these
+# paths and spends part of the crossing skew limit of 0.6 ns.
+set divided_lead [expr {[info exists ::env(CTS_DIVIDED_LEAD)] ? $::env(CTS_DIVIDED_LEAD) : 0.0}]
 
 # The core tree is held back at most until its latest sink arrives at
 # 2.78 ns, which routes to about 2.58 ns against the insertion limit of 2.7.
@@ -530,7 +538,8 @@ set balance_added 0
 for {set round 0} {$round < 12} {incr round} {
   set medians [tree_medians $balance_roots $fabric_mux $forward_parents]
   puts "Tree medians at slow, round $round: [dict map {tree time} $medians { format %.3f $time }]"
-  set target [tcl::mathfunc::max [dict get $medians core] [dict get $medians half] [dict get $medians quarter]]
+  set target [tcl::mathfunc::max [dict get $medians core] \
+    [expr {[dict get $medians half] + $divided_lead}] [expr {[dict get $medians quarter] + $divided_lead}]]
   set changed 0
   foreach tree {core half quarter fabric g0 g1 g2 g3} {
     if {$tree eq "core"} {
@@ -541,14 +550,19 @@ for {set round 0} {$round < 12} {incr round} {
       set group [string index $tree 1]
       set deficit [expr {[dict get $medians [dict get $forward_trees $group]] - [dict get $medians $tree]}]
     } else {
-      set deficit [expr {$target - [dict get $medians $tree]}]
+      set deficit [expr {$target - $divided_lead - [dict get $medians $tree]}]
     }
     if {$deficit < $balance_step} {
       continue
     }
+    # A delay cell alone at a tree's root drives the tree's whole first
+    # level: on the core root a dlygate4sd1_1 added 0.71 ns for 0.25. A
+    # strong buffer behind it takes that load, and its own delay counts.
+    set root_tree [expr {![dict exists $balance_pins $tree]}]
+    set lead [expr {$root_tree ? $root_buffer_delay : 0.0}]
     set master ""
     foreach {cell delay} $balance_cells {
-      if {$delay <= $deficit + 0.03} {
+      if {$delay + $lead <= $deficit + 0.03} {
         set master $cell
         break
       }
@@ -573,7 +587,11 @@ for {set round 0} {$round < 12} {incr round} {
     if {[string match g* $tree]} {
       lassign [[[lindex $pins 0] getInst] getLocation] x y
     }
-    set end [delay_chain clk_balance_${tree}_$round $root $pins [list $master] \
+    set chain [list $master]
+    if {$root_tree} {
+      lappend chain $root_buffer
+    }
+    set end [delay_chain clk_balance_${tree}_$round $root $pins $chain \
       [expr {$x / double($dbu) + 4.0}] [expr {$y / double($dbu) + $row}]]
     if {[dict exists $balance_roots $tree]} {
       dict set balance_roots $tree $end

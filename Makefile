@@ -264,6 +264,12 @@ own-checks:
 	  fi; \
 	done; \
 	$(MAKE) --no-print-directory run-check-floorplan FLOORPLAN_CHECK_DB=$(CHECK_DB) || status=1; \
+	$(MAKE) --no-print-directory layout-report LAYOUT_DEF=$(CHECK_DEF) \
+	  LAYOUT_ARGS=--max-hold-cells=$(MAX_HOLD_CELLS) || status=1; \
+	if $(MAKE) --no-print-directory layout-report LAYOUT_DEF=$(CHECK_DEF) LAYOUT_ARGS=--max-hold-cells=100; then \
+	  echo "layout_report.py passed a bound of 100 hold cells"; \
+	  status=1; \
+	fi; \
 	exit $$status
 
 # Layout, cell-density and unit pictures of the routed block for runs/
@@ -280,11 +286,15 @@ LAYOUT_DEF ?= $(FINAL_DEF)
 LAYOUT_PNG ?=
 
 LAYOUT_START ?=
+LAYOUT_ARGS  ?=
+
+# Release 1.3's bound on the hold cells of the routed block
+MAX_HOLD_CELLS := 3000
 
 .PHONY: layout-report
 layout-report:
 	openroad -python -no_init -no_splash scripts/layout_report.py -- $(LAYOUT_DEF) $(LEFS) \
-	  $(if $(LAYOUT_PNG),--png $(LAYOUT_PNG)) $(if $(LAYOUT_START),--start $(LAYOUT_START))
+	  $(if $(LAYOUT_PNG),--png $(LAYOUT_PNG)) $(if $(LAYOUT_START),--start $(LAYOUT_START)) $(LAYOUT_ARGS)
 
 # --------------------------------------------------------------------------
 # Checks of the placed design

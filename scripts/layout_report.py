@@ -42,6 +42,8 @@ def arguments():
     parser.add_argument("--png")
     parser.add_argument("--start", help="DEF of the layout before an ECO: the picture shows the cells added since")
     parser.add_argument("--group-width", type=float, default=GROUP_WIDTH_UM)
+    parser.add_argument("--max-hold-cells", type=int,
+                        help="fail when the layout holds more hold cells than this")
     return parser.parse_args(argv)
 
 
@@ -448,6 +450,11 @@ def main():
         print("picture: " + args.png)
     if failed:
         print("note: a group has fewer than %.0f%% of its registers inside its area" % (100 * GROUP_SHARE_MIN))
+    if args.max_hold_cells is not None:
+        verdict = "PASS" if len(holds) <= args.max_hold_cells else "FAIL"
+        print("%s  hold cells   %d (at most %d)" % (verdict, len(holds), args.max_hold_cells))
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -111,6 +111,34 @@ name   = ["u_clkrst/div_half_q*", "u_clkrst/div_quarter_q*"]
 reason = "divider registers on the early tap of the core tree by design, so the divided trees start one clock-to-output behind the core tree"
 
 # ==========================================================================
+# Release 1.3 goals
+# ==========================================================================
+
+# Release 1.3 spends at least 5% less power than release 1.2 (28.63 mW in
+# run r20) on the same workload, mode and corner.
+[[goal]]
+figure = "power_mw"
+max    = 27.2
+
+# At least 3% less cell area than release 1.2 (1,044,487 um2), spare cells
+# included, in the same outline.
+[[goal]]
+figure = "cell_area_um2"
+max    = 1013000
+
+# Release 1.1's group placement added 16% of wire (4.60 to 5.35 m), and
+# release 1.2 had 5.40 m. This revision gives back most of it.
+[[goal]]
+figure = "wire_length_um"
+max    = 4900000
+
+# The block keeps 0.3 ns of setup slack in func at slow for metal-only
+# fixes on this base-layer revision.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.30
+
+# ==========================================================================
 # Decks
 # ==========================================================================
 

@@ -436,3 +436,352 @@ the following table lists.
      - ``+test=scan_reset`` (32 pulses, 16 with bank reads in flight, every
        bank 3 to 5 times)
      - open, listed
+
+7. Review of release 1.3
+========================
+
+Release 1.3 is a base-layer revision with release 1.2's function in the
+same outline, pins and SRAM places. It aims at less power, cell area, wire
+and hold cells, and adds spare cells for later metal-only fixes. Its levers
+are clock gates in place of the load enables of the configuration words,
+the fill-drop counter and the fail counters, root buffers and a lead of the
+divided trees in the clock tree step, a hold repair margin of 0.05 ns, one
+tie cell per tied pin, and a grid of spare cell groups. The change at
+commit ``2e74c9b`` was reviewed in the same way, by a review independent of
+its design work, against the requirements, both specifications and the
+breakdown of run r23. No layout was built for the review. The bench passed
+in every run, ``make release-equivalence`` gave equivalent and, on its
+damaged copy, not equivalent, and ``tools/fourstate.sh`` passed on the RTL
+and on the synthesized netlist. Timer queries with OpenSTA 3.1 were made on
+the synthesized netlist and on small netlists of a few cells.
+
+The following table lists the cases worked. A case with severity none was
+worked through and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P-1
+     - A fail counter's gate (``u_failcnt/g_pin[j].u_count_gate``) takes
+       its enable from the fail bit of a half-rate or quarter-rate register,
+       where release 1.2 took that bit into the counter's data pins. The
+       enable meets a gating check at the gate's clock pin, and
+       ``CTS_DIVIDED_LEAD`` launches the bit 0.15 ns earlier at slow. With
+       ideal clocks the synthesized netlist gives 5.27 ns of gating setup
+       and 0.41 ns of gating hold at slow from
+       ``u_group0/g_resp[0].u_pin/fail_q`` (clock-to-output 0.225 ns and
+       two gates).
+     - none
+     - None needed. The check is single-cycle against the next core edge,
+       as the Namaka-SDS Specification, section 4.3, gives for the fail
+       bits. The gate's clock pin lies one gate delay (0.19 ns at slow) and
+       a leaf ahead of the counters' sinks, which gives hold back more than
+       the lead takes from it.
+     - sign-off ``slack`` (gating, setup and hold items, both modes, slow
+       and fast)
+     - holds, to be measured on the first layout
+   * - P-2
+     - ``crossing_skew.tcl`` pairs a divided launch with a core register
+       through the register's data pins. The 16 fail bits now reach only
+       the 16 gate enables, and the counters' 256 data pins start only at
+       the counters and at ``u_regs/fail_clear`` (timer query on the
+       synthesized netlist). The script still finds the group status pairs
+       and passes, so it no longer measures the crossing that the
+       Namaka-SDS Specification, section 7, names first in this direction.
+     - low
+     - ``crossing_skew.tcl`` also takes a path that ends at a clock gate's
+       enable as a pair, with the gate's clock pin as the capture, and
+       fails when the fail-count pairs are missing.
+     - none yet
+     - open
+   * - P-3
+     - The 61 new gates (44 configuration words, the fill-drop counter and
+       16 fail counters) against the sign-off's ``crossings`` and
+       ``structure`` checks, against scan shift with ``test_se`` at 1, and
+       against capture with ``test_se`` at 0.
+     - none
+     - None needed. A gated clock belongs to its master in the crossings
+       check, so the fail bits stay inside ``core_clk`` as before. The
+       gates are the cell of the 224 that release 1.2 signed off, and the
+       timer finds no loop and no unclocked register in the synthesized
+       netlist. In shift the test enable opens every gate, so each gated
+       register shifts on every core edge as the free-running ones did. In
+       capture a word or counter loads only when its functional enable is
+       set, which the scan cells that drive the enable control.
+     - sign-off ``crossings`` and ``structure``; scan flush and the
+       floorplan check's scan items on the first layout;
+       ``tools/fourstate.sh`` (passed on the RTL and the synthesized
+       netlist)
+     - holds
+   * - P-4
+     - The routed repair pads hold to ``HOLD_SLACK_MARGIN``, now 0.05 ns,
+       at each corner in both modes on the flow's extraction, while
+       sign-off extracts afresh with minimum RC at fast. Release 1.0's
+       repair fell short of its 0.1 ns margin (+0.057 to +0.059 ns, run
+       r10), and sign-off read +0.071 to +0.073 ns at fast. Releases 1.1
+       and 1.2 read +0.106 and +0.104 ns at fast and +0.302 ns at slow, the
+       same in both modes. Sign-off has read at or above the repair's
+       figure (1.0) or its margin (1.1 and 1.2) in each release, so about
+       +0.05 ns is expected at fast. ``eco.tcl`` stops only on
+       negative hold, so a shortfall such as release 1.0's (41 ps) would
+       leave about +0.01 ns unseen until sign-off.
+     - low
+     - ``eco.tcl`` prints the worst hold of each mode against
+       ``HOLD_SLACK_MARGIN`` in its check, so that a repair that falls
+       short shows in the stage log.
+     - sign-off ``slack`` (hold at slow and fast in both modes)
+     - open
+   * - P-5
+     - A later power recovery downsizes cells after the trees while it
+       keeps about 0.5 ns of setup (``RECOVER_SETUP_MARGIN``). A downsized
+       load takes capacitance off its driver's net, so at fast the driver
+       gets faster and every other branch of that net loses some hold. A
+       hold cell swapped for a smaller cell of the same function can lose
+       its padding. The resizer judges recovery by setup slack, and the flow's
+       own recovery (``RECOVER_POWER``) runs in the global-route stage
+       after hold repair.
+     - medium
+     - Recover power in ``post_cts.tcl`` before its hold repair, with every
+       hold and delay cell held during recovery, and keep
+       ``RECOVER_POWER`` at 0. The routed repair then repairs hold again
+       at each corner, as it does now.
+     - sign-off ``slack`` (hold at fast, both modes); hold cells by class
+       in ``make layout-report``; no test of the step yet, as it does not
+       exist
+     - open
+   * - P-6
+     - A spare group's scan flop with its clock tied low is an unclocked
+       register to the timer. In a netlist of a few cells, ``check_setup``
+       lists the tied clock pin as an unclocked register pin, also with
+       case analysis on the pin, and lists nothing once the flop is clocked
+       through a clock gate whose enable is tied low. The sign-off's
+       ``constrained`` check requires a clean ``check_setup``. A spare gate
+       with its clock tied low is not listed.
+     - medium
+     - Clock each group's spare flop from its spare gate, with the gate's
+       clock pin on a core tree leaf and its enable tied low, so that the
+       flop is clocked and never pulses. This adds one sink a group to the
+       core tree, at about 2 uW a group (224 gates took 0.417 mW in run
+       r23).
+     - sign-off ``constrained`` on the first layout with spares; none yet
+     - open
+   * - P-7
+     - ``scan_swap.tcl`` stops the flow on a clock gate whose test enable
+       is not on ``test_se``, ``scan_stitch.tcl`` stitches every
+       ``sg13g2_sdf*`` cell by place, ``run_flush.py`` fails on a scan
+       register on no chain, and ``check_floorplan.tcl`` fails on a scan
+       flop off the chains and on an ``SCE`` pin not driven by
+       ``test_se``. A spare flop and gate with tied test pins and on no
+       chain fail each of these. A spare flop that the stitch took into a
+       chain with its clock tied would break that chain.
+     - medium
+     - Put both spare ``SCE`` pins on ``test_se``. Place the spares after
+       the stitch, or have both scan scripts pass over ``spare_*`` cells.
+       ``run_flush.py`` and ``check_floorplan.tcl`` accept off the chains
+       only the cells named ``spare_*``, with the reason written beside the
+       name, and each is seen to fail on a copy with another flop taken
+       off its chain. Stitching the spare flops into the chains would need
+       no exception at all.
+     - scan flush in ``make own-checks`` and ``make check-floorplan``, which
+       fail as they stand; ``tests/scan/broken_copies.sh``
+     - open
+   * - P-8
+     - Spare cells against the other checks. The ``structure`` items
+       ``unread_input`` and ``constant_output`` concern ports, and the
+       timer's fanout check passes over tie nets (a tie cell with ten loads
+       was not flagged where a buffer with ten was). ``tools/fourstate.sh``
+       watches ports, which no spare drives. The sign-off's ``equiv`` and
+       ``rtl`` compare the final netlist with a synthesized netlist and RTL
+       that have no spares, and whether they take the spare flops as
+       unobservable or list them as unmatched registers is not settled.
+       ``make equivalence`` meets the same question if the spares go in
+       before placement. ``regions.tcl`` keeps every other cell out of the
+       group and crossbar areas during global placement, so spares placed
+       there before it would be pushed out.
+     - low
+     - Place the spares fixed, or after ``release_regions.tcl``. Run
+       ``equiv``, ``rtl`` and ``make equivalence`` on the first layout with
+       spares before the grid is settled.
+     - sign-off ``structure``, ``equiv`` and ``rtl``;
+       ``tools/fourstate.sh``; none yet on a layout with spares
+     - open, not settled
+   * - P-9
+     - Trial A2 (commit ``2e74c9b``) gave 1,006,792 um2 of cells at
+       placement-to-route, 6,208 um2 under the target of 1,013,000 um2,
+       before the routed repair and without spares. A spare group holds
+       about 165 um2 of cells (``nand2_1`` 7.26, ``nor2_1`` 7.26, two
+       ``inv_1`` 10.89, ``mux2_1`` 18.14, ``a21o_1`` 12.70, ``buf_4``
+       14.52, ``sdfrbpq_1`` 63.50 and ``slgcp_1`` 30.84 um2) and 21 tied
+       pins. With a 7.26 um2 tie cell on each pin it takes about 318 um2,
+       so 20 groups use up the headroom. The 16,000 um2 that shared tie
+       cells were to save is gone with that lever.
+     - medium
+     - Count the grid against the target before it is drawn: at most
+       about 19 groups with a tie cell on each pin, or 34 with one high
+       and one low tie cell a group. Add a ``[[goal]]`` on
+       ``cell_area_um2`` (at most 1,013,000) to the sign-off configuration,
+       so that a miss fails.
+     - sign-off figure ``cell_area_um2``; ``goals`` once the goal is added
+     - open
+   * - P-10
+     - The tree step now follows each root delay cell with a ``buf_16``
+       (0.10 ns nominal), so the smallest root chain, ``buf_1`` and
+       ``buf_16``, adds 0.20 ns and is taken only for a deficit of
+       0.17 ns or more, where ``buf_1`` alone was taken from 0.07 ns. With
+       the lead, a divided median then lands anywhere from 0.35 ns ahead
+       of the core median to 0.05 ns behind it, against the window of
+       0.3 ns ahead to 0.2 ns behind in the Namaka-SDS Specification,
+       section 10. Release 1.2's worst crossing skew, 0.289 ns (core to
+       half, ``shift``, slow), was measured with the medians within
+       0.07 ns. An offset of 0.35 ns in the adverse direction could bring
+       it to about 0.57 ns against the limit of 0.6 ns.
+     - medium
+     - Allow the ``buf_16`` alone (0.10 ns) as the smallest root step,
+       which brings the step back to 0.07 ns, and have the tree step stop
+       when a divided median ends outside ``CTS_DIVIDED_LEAD`` by more than
+       0.05 ns. Section 10 of the specification gives the lead and its
+       window.
+     - ``crossing_skew.tcl`` in ``make signoff``, both modes at both
+       corners; not yet run on a layout with the change
+     - open
+   * - P-11
+     - The lead comes only from delay added at a root. When a divided
+       median plus the lead is later than the core median, the target
+       rises and the core must be held back, which it may be only until
+       its latest sink reaches 2.78 ns at placement estimates. Release
+       1.1's core ends at 2.433 ns routed, 2.62 to 2.67 ns at estimates,
+       which leaves 0.11 to 0.16 ns, less than the 0.17 ns that the
+       smallest root chain needs. If the builder puts the divided trees
+       level with the core, as in release 1.1, no cell is added, the lead
+       is 0 and the hold cells on core-to-divided loads stay near release
+       1.2's 1,875. The builder moves by up to 0.4 ns between builds that
+       differ in a few registers (section 10), and the spares change the
+       netlist after trial A2.
+     - medium
+     - The tree step prints the lead that it reached at placement
+       estimates, and the run record gives it with the hold cells by
+       class. The ``buf_16`` step of row P-10 lets the core be held back by
+       0.10 ns inside its cap.
+     - hold cells by class in ``make layout-report``; the tree step's
+       printed medians
+     - open
+   * - P-12
+     - The tree change against the insertion limits and the forwarded-clock
+       alignment at the group ports.
+     - none
+     - None needed. The core is held back at most to 2.78 ns at estimates
+       with 0.03 ns of overshoot, about 2.56 to 2.61 ns routed against
+       2.7 ns. The divided trees land ahead of the core, far under 3.2 ns.
+       Each group's forward parent is balanced to its own tree's median
+       without a ``buf_16``, and ``gN_sclk`` and the nine output registers
+       hang from that parent, so the lead moves clock and outputs together
+       and the alignment stays at release 1.2's 0.275 ns. The group ports
+       count from the divided trees' mean arrival, which moves about
+       0.15 ns earlier, so the latency tables of the Namaka-SDS
+       Integration Notes, sections 4.2 and 4.3, change with the release's
+       views.
+     - ``insertion.tcl`` and ``forwarded.tcl`` in ``make signoff``; the
+       sign-off's ``rebuilt`` check of the views
+     - holds
+   * - P-13
+     - About 2,500 reset pins of flops without a reset keep a tie cell
+       each (2,518 tie cells, run r23). A metal-only fix must free one,
+       for example to give a register the core reset that it lacks.
+     - none
+     - None needed. Freeing the pin cuts a net of one load and leaves the
+       tie cell as a constant source beside it, while a shared tie net
+       would have to be cut inside a routed tree whose other branches stay.
+       The new reset load goes on a spare ``buf_4``, because the reset
+       buffers may already drive eight pins. The area cost is row P-9's.
+     - sign-off ``frozen`` (base layers) of a later metal-only fix; none yet
+     - holds
+   * - P-14
+     - The configuration words after a core reset, a fabric reset and a
+       scan-test reset (Interface Specification, sections 6.2 to 6.4), and
+       a write in the cycle of a core reset release.
+     - none
+     - None needed. Every word keeps its asynchronous reset on
+       ``core_rst_n``, so a core reset and a scan-test reset with
+       ``clk_core`` stopped low clear it without a clock edge, and a fabric
+       reset leaves it alone. No write can fall in the release cycle,
+       because the bridge arms 12 core cycles after it (section 5.3).
+       ``fill_drop``, ``fail_clear`` and the fail bits are reset too, so
+       every new gate is closed at the release edge. While ``clk_core`` is
+       low the gate's latch follows an enable that the reset holds at 0.
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=scan_reset``,
+       ``+test=registers``; ``make release-equivalence``
+     - holds
+   * - P-15
+     - A word's gate enable decodes ``u_ahb.cross_addr_q``, a register of
+       the fabric clock that changes while the core side's request is low,
+       two core edges or more before ``reg_valid`` can rise. A decode
+       hazard that met a rising ``clk_core`` would clock the word with the
+       next transfer's data. ``make release-equivalence`` leaves glitches
+       on clocks out of its proof, as its verdict states.
+     - none
+     - None needed. Release 1.2's load multiplexer had the same select
+       from the same registers. ``reg_valid`` qualifies the decode as the
+       qualified scheme requires, the crossing's ``set_max_delay`` bounds
+       it to 8.51 ns, and the gate's latch passes its enable only while
+       ``clk_core`` is low.
+     - sign-off ``crossings`` (qualified scheme of ``u_ahb.cross_addr_q``)
+       and ``slack`` (gating)
+     - holds
+   * - P-16
+     - Release 1.3's wire target is 4.90 m against 5.40 m in release 1.2,
+       and none of the levers acts on wire. The gates take out local enable
+       multiplexers, the hold cells that go stood in line on nets that keep
+       their length, and the spares add tie wiring. Trial A2 gave no wire
+       figure. Release 1.1's placement added the wire, 660 mm on the
+       scheduler's nets to the groups, registers and bridge and 200 mm in
+       the crossbar band (run r16).
+     - high
+     - A lever for wire is needed on those nets, or the target is moved.
+       Add a ``[[goal]]`` on ``wire_length_um`` (at most 4,900,000) to the
+       sign-off configuration, so that a miss fails.
+     - sign-off figure ``wire_length_um``; no check holds the target yet
+     - open
+   * - P-17
+     - Release 1.3 reads version 2 in ``ID``, as release 1.2 does, because
+       the release proof holds its function equal to release 1.2's, ``ID``
+       included. Software and the tester cannot tell the base-layer
+       revision from the ECO.
+     - low
+     - The Interface Specification, section 5.2, states that release 1.3
+       reads version 2. A revision that software must tell apart needs a
+       field of its own, left out of the release proof.
+     - ``+test=registers`` (reads version 2)
+     - open
+   * - P-18
+     - Mutant 5, a fail counter's saturation compare, survives (28 of 30
+       caught). The compare now also closes the counter's gate.
+       ``+test=fails`` saturates the counters of group 1 alone (pins 4 to
+       7).
+     - low
+     - None in the bench, as a saturation at the quarter rate takes some
+       262,000 core cycles more. ``make release-equivalence`` proves all
+       16 compares equal to release 1.2's.
+     - sign-off ``mutants`` (bar met); ``make release-equivalence``
+     - open, listed
+
+The power target was also checked and found sound. Run r23 expects 3.1 mW
+from the configuration words, 0.9 mW from the fail counters and 0.3 to
+0.6 mW from the tree, and the 61 new gates cost about 0.12 mW, which puts
+the estimate between 24.2 and 24.5 mW against 27.2 mW. The setup target
+of +0.30 ns at ``func`` and slow was found sound as well, since the new
+gate enables keep 5.27 ns of setup with ideal clocks and the lead takes
+0.15 ns only from core-to-divided paths that have a whole core period.
+
+Three questions were left open for the first layout with the change and
+the spares: the crossing skew that the tree step reaches (rows P-10 and
+P-11), whether ``equiv`` and ``rtl`` accept the spare flops (row P-8), and
+whether the sign-off's ``electrical`` check, like the timer, passes over
+tie nets with more than eight loads, should the spare groups share their
+tie cells (row P-9).

@@ -1,5 +1,5 @@
 # ==========================================================================
-# bench.toml : testbench runs at the larger slice depth
+# bench.toml : testbench runs beyond those of design.json
 # ==========================================================================
 
 # The same bench with three slices per pin, on every run that design.json
@@ -19,3 +19,11 @@ plusargs = ["+test=workload",
             "+test=coincidence,status_coincidence",
             "+test=random +seed=1",
             "+test=random +seed=2"]
+
+# Every fail counter counted into saturation, held there and cleared, with
+# exact reads on the way.
+[[extra_bench]]
+top       = "fail_saturation_tb"
+files     = ["tb/sds_model.sv", "tb/fail_saturation_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=saturation"]

@@ -124,7 +124,7 @@ include flow/handoff.mk
 # Scripts read by each stage of the layout flow. The settings file is read
 # by every stage.
 PLACE_SCRIPTS := flow/config.mk flow/clock_cells.tcl flow/floorplan.tcl flow/tracks.tcl \
-                 flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/scan_swap.tcl \
+                 flow/pins.tcl flow/fixed_pins.tcl handoff/release-1.2/namaka_sds.lef flow/macros.tcl flow/check_macros.tcl flow/scan_swap.tcl \
                  flow/pdn.tcl flow/regions.tcl flow/release_regions.tcl flow/scan_stitch.tcl flow/check_place.tcl \
                  flow/check_constraints.tcl
 CTS_SCRIPTS   := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/modes.tcl
@@ -266,6 +266,12 @@ own-checks:
 	$(MAKE) --no-print-directory run-check-floorplan FLOORPLAN_CHECK_DB=$(CHECK_DB) || status=1; \
 	$(MAKE) --no-print-directory layout-report LAYOUT_DEF=$(CHECK_DEF) \
 	  LAYOUT_ARGS=--max-hold-cells=$(MAX_HOLD_CELLS) || status=1; \
+	python3 scripts/compare_lef.py $(CHECK_VIEWS)/$(TOP).lef $(PINS_LEF) || status=1; \
+	sed -e '0,/RECT /s/RECT  *\([0-9.]*\) /RECT  1\1 /' $(PINS_LEF) >$(BUILD)/moved_pin.lef; \
+	if python3 scripts/compare_lef.py $(BUILD)/moved_pin.lef $(PINS_LEF); then \
+	  echo "compare_lef.py passed an abstract with a pin moved"; \
+	  status=1; \
+	fi; \
 	if $(MAKE) --no-print-directory layout-report LAYOUT_DEF=$(CHECK_DEF) LAYOUT_ARGS=--max-hold-cells=100; then \
 	  echo "layout_report.py passed a bound of 100 hold cells"; \
 	  status=1; \
@@ -288,8 +294,10 @@ LAYOUT_PNG ?=
 LAYOUT_START ?=
 LAYOUT_ARGS  ?=
 
-# Release 1.3's bound on the hold cells of the routed block
+# Release 1.3's bound on the hold cells of the routed block, and the
+# abstract whose size, pins and obstructions its own must equal
 MAX_HOLD_CELLS := 3000
+PINS_LEF       := handoff/release-1.2/namaka_sds.lef
 
 .PHONY: layout-report
 layout-report:

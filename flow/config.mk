@@ -48,6 +48,9 @@ export CORE_UTILIZATION    = 52
 export CORE_ASPECT_RATIO   = 0.6667
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+
+# Release 1.3 keeps release 1.2's ports where they are, shape for shape
+export FIXED_PINS_LEF = $(PROJECT_DIR)/handoff/release-1.2/namaka_sds.lef
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
@@ -133,8 +136,8 @@ export FLOW_DIR
 
 # Hold repair keeps this margin (ns) at both corners. Sign-off's hold slack
 # came out within 5 ps of the margin in releases 1.1 and 1.2 (0.104 ns for
-# 0.1), and every ten picoseconds of it cost some 300 hold cells on the
-# SRAM inputs alone.
+# 0.1), and the 0.05 ns dropped here took some 480 hold cells off the SRAM
+# inputs alone.
 export HOLD_SLACK_MARGIN = 0.05
 
 # --------------------------------------------------------------------------
@@ -144,6 +147,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 export SKIP_ANTENNA_REPAIR   = 1
+
+# Data slew limit (ns) of the routed repair, below the library's 2.5 ns
+# because sign-off's maximum RC rules lengthen slow edges on long wires most
+export ECO_MAX_SLEW = 1.0
 
 # Worst setup and hold slack in ns at global route below which detailed
 # routing does not start

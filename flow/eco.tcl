@@ -50,8 +50,8 @@ set cap_margin 15
 # against 0.711 ns). Its worst path ran through a nand4_1 and two inv_1
 # driving 66 to 243 fF with slews of 1.2 to 1.6 ns, within the library's
 # limit, which the maximum RC rules lengthen most. The load repair here
-# therefore holds data slews to 1 ns.
-set_max_transition 1.0 [current_design]
+# therefore holds data slews to ECO_MAX_SLEW (1 ns in releases 1.0 to 1.2).
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 
 # Cells that one load repair added or resized
 proc cell_masters {} {

@@ -93,3 +93,13 @@ foreach bterm [$block getBTerms] {
     error "pins.tcl: port [$bterm getName] has no edge"
   }
 }
+
+# ==========================================================================
+# Places of an earlier release
+# ==========================================================================
+
+# A base-layer revision places each port where FIXED_PINS_LEF has it, on
+# the edges above.
+if {[info exists ::env(FIXED_PINS_LEF)] && $::env(FIXED_PINS_LEF) ne ""} {
+  source [file join $::env(FLOW_DIR) fixed_pins.tcl]
+}

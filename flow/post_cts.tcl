@@ -37,9 +37,17 @@ source $::env(FLOW_DIR)/modes.tcl
 # Repair
 # --------------------------------------------------------------------------
 
+# Hold repair on placement estimates padded the SRAM inputs with two
+# delay cells where the routed block needs one, so with POST_CTS_HOLD = 0
+# hold is left to the routed repair, which works on extracted wires at each
+# corner.
 estimate_parasitics -placement
 repair_design_helper
-repair_timing_helper
+if {[info exists ::env(POST_CTS_HOLD)] && !$::env(POST_CTS_HOLD)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 
 # --------------------------------------------------------------------------
 # Legalization

@@ -124,7 +124,21 @@ timing_guard {
     set clock_trees [dict map {clock names} $clock_trees { lsort -unique $names }]
     set core $latencies(core)
 
-    # skew over the crossing registers
+    # Core clock gates whose enables a divided register drives: the fail
+    # counters load through their gates, so a fail bit's crossing ends at
+    # the gate, captured at the gate's clock pin.
+    set gates [dict create]
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        set arrival [rise_arrival $pin]
+        if {$arrival ne "" && [dict exists $clock_trees [lindex $arrival 0]] && \
+            "core" in [dict get $clock_trees [lindex $arrival 0]]} {
+            dict set gates $cell $arrival
+        }
+    }
+
+    # skew over the crossing registers, and from divided registers to the
+    # enables of core clock gates
     foreach tree {half quarter} {
         set divided $latencies($tree)
         set pairs [concat [register_pairs $core $divided {SCD SCE}] [register_pairs $divided $core {SCD SCE}]]
@@ -137,6 +151,18 @@ timing_guard {
         set verdict [expr {abs($worst) <= $limit ? "ok  " : "FAIL"}]
         if {abs($worst) > $limit} { set failed 1 }
         puts [format "%s core-%-7s %5d pairs, skew %s to %s ns, worst %s (limit %s) %s -> %s" $verdict $tree $count \
+            [format_ns $lowest] [format_ns $highest] [format_ns $worst] $limit $launch $capture]
+
+        set gate_pairs [register_pairs $divided $gates {SCE}]
+        if {![llength $gate_pairs]} {
+            puts "FAIL no $tree register drives the enable of a core clock gate (fail counters)"
+            set failed 1
+            continue
+        }
+        lassign [pair_skew [dict merge $gates $divided] $gate_pairs] count worst launch capture lowest highest
+        set verdict [expr {abs($worst) <= $limit ? "ok  " : "FAIL"}]
+        if {abs($worst) > $limit} { set failed 1 }
+        puts [format "%s %-7s-gate %5d pairs, skew %s to %s ns, worst %s (limit %s) %s -> %s" $verdict $tree $count \
             [format_ns $lowest] [format_ns $highest] [format_ns $worst] $limit $launch $capture]
     }
 

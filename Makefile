@@ -120,11 +120,11 @@ include flow/handoff.mk
 # by every stage.
 PLACE_SCRIPTS := flow/config.mk flow/clock_cells.tcl flow/floorplan.tcl flow/tracks.tcl \
                  flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/scan_swap.tcl \
-                 flow/pdn.tcl flow/regions.tcl flow/release_regions.tcl flow/scan_stitch.tcl flow/check_place.tcl \
-                 flow/check_constraints.tcl
-CTS_SCRIPTS   := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/modes.tcl
+                 flow/pdn.tcl flow/regions.tcl flow/spares.tcl flow/release_regions.tcl flow/scan_stitch.tcl \
+                 flow/check_place.tcl flow/check_spares.tcl flow/check_constraints.tcl
+CTS_SCRIPTS   := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/modes.tcl flow/check_spares.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/global_route.tcl flow/antenna.tcl
-ECO_SCRIPTS   := flow/config.mk flow/eco.tcl flow/modes.tcl
+ECO_SCRIPTS   := flow/config.mk flow/eco.tcl flow/modes.tcl flow/check_spares.tcl
 FINAL_SCRIPTS := flow/config.mk flow/gds_pins.py
 
 # Settings given on the command line count as inputs of every stage.

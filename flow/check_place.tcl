@@ -45,6 +45,14 @@ if {$illegal > 0} {
 }
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+if {[catch {source $::env(FLOW_DIR)/check_spares.tcl} message]} {
+  lappend faults $message
+}
+
+# --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
 
@@ -54,7 +62,8 @@ set setup_log [utl::redirectStringEnd]
 puts $setup_log
 
 # A forwarded clock is a generated clock on its output port, which is the
-# clock's source rather than an unconstrained endpoint.
+# clock's source rather than an unconstrained endpoint. Spare flops have
+# their clock pins tied low and are unclocked by design.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -75,7 +84,8 @@ foreach line [split $setup_log "\n"] {
   }
   if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
     dict incr listed $section
-    if {[regexp {unconstrained endpoint|unclocked} $section] && $name ni $clock_sources} {
+    if {[regexp {unconstrained endpoint|unclocked} $section] && $name ni $clock_sources \
+        && ![string match spare_*_flop/CLK $name]} {
       lappend faults "$name: $section"
     }
   }

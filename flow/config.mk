@@ -87,6 +87,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_regions.tcl
 # netlist alone, and the repair after it buffers.
 export GPL_KEEP_OVERFLOW = 0
 
+# Spare cells for metal-only fixes are fixed on their grid by the stitching
+# hook, after global placement and before repair and legalization. Fixed
+# before global placement, they shifted it enough that two or three
+# scheduler registers it left over an SRAM were legalized into a bank
+# channel.
+export SPARES_TCL = $(FLOW_DIR)/spares.tcl
+
 # Chains are stitched by location once the cells have places. No chain
 # ends on the first stage of a synchronizer (first_q of sds_sync2).
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl

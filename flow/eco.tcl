@@ -152,6 +152,10 @@ if {[llength $bare] > 0} {
   lappend failures "ports without a buffer: $bare"
 }
 
+if {[catch {source $::env(FLOW_DIR)/check_spares.tcl} message]} {
+  lappend failures $message
+}
+
 if {[llength $failures] > 0} {
   error [join $failures "; "]
 }

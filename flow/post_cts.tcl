@@ -48,6 +48,12 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/check_spares.tcl
+
 estimate_parasitics -placement
 report_tns
 report_wns

@@ -2,6 +2,12 @@
 # scan_stitch.tcl : stitch the scan chains by location
 # ==========================================================================
 
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+source $::env(SPARES_TCL)
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -68,9 +74,11 @@ set side 1024
 set cell_x [expr {double([$die dx]) / $side}]
 set cell_y [expr {double([$die dy]) / $side}]
 
+# Spare flops stay off the chains, so that a metal-only fix can take one
+# without cutting a chain.
 set trees [dict create]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]

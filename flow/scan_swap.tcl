@@ -23,10 +23,13 @@ set scan_enable [$scan_port getNet]
 # --------------------------------------------------------------------------
 
 # A flop of the library that has no twin here stops the run, so that no
-# register is left out of the chains unseen.
+# register is left out of the chains unseen. Spare cells are left alone.
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[dict exists $twins $master]} {
     lappend flops $inst
   } elseif {[string match sg13g2_df* $master]} {
@@ -116,7 +119,7 @@ proc remove_unloaded {net} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend gates $inst
   }
 }

@@ -15,6 +15,19 @@ set chain_count        8
 set chain_balance      0.05
 set group_width        515.0
 set group_share_min    0.90
+set mouth_clear        80.0
+set spare_pitch        400.0
+set tie_fanout_max     8
+set spare_contents     {
+  sg13g2_nand2_1                  2
+  sg13g2_nor2_1                   2
+  sg13g2_inv_1                    2
+  sg13g2_mux2_1                   1
+  {sg13g2_a21o_1 sg13g2_a22oi_1}  1
+  sg13g2_buf_4                    1
+  sg13g2_sdfrbpq_1                1
+  sg13g2_slgcp_1                  1
+}
 set top_signal_layer   Metal5
 set supply_pin_layer   TopMetal1
 
@@ -624,6 +637,205 @@ report [expr {[llength $lanes] == 3 && [llength $strangers] == 0}] channels \
  [llength $tree_gates] [lrange $tree_gates 0 3]"
 
 # ==========================================================================
+# Spare cells
+# ==========================================================================
+
+# Spare groups stand on a grid of about the spare pitch over the logic
+# areas: the south band under both SRAM columns, the crossbar band from
+# 80 um east of the columns to the group areas, and each group area. An
+# area holds at least its planned count, columns by rows of the pitch and
+# at least one of each.
+set spare_areas {}
+if {[llength $macros] > 0} {
+  set columns_west  [$core xMax]
+  set columns_east  [$core xMin]
+  set columns_south [$core yMax]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set columns_west  [expr {min($columns_west, [$box xMin])}]
+    set columns_east  [expr {max($columns_east, [$box xMax])}]
+    set columns_south [expr {min($columns_south, [$box yMin])}]
+  }
+  lappend spare_areas "south band" [list $columns_west [$core yMin] $columns_east $columns_south] \
+    crossbar [list [expr {$columns_east + round($mouth_clear * $dbu)}] [$core yMin] $area_west $keepout_y0]
+}
+for {set group 0} {$group < 4} {incr group} {
+  set south [expr {[$core yMin] + $group * $band}]
+  lappend spare_areas "group $group" [list $area_west $south [$core xMax] [expr {$south + $band}]]
+}
+
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[a-z0-9]+_\d+)_} [$inst getName] -> group]} {
+    dict lappend spare_groups $group $inst
+  }
+}
+
+set spare_cells 0
+set spare_area  0.0
+set found [dict create]
+dict for {group members} $spare_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set cell_master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$cell_master getWidth]) * [$cell_master getHeight]}]
+    incr spare_cells
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set where elsewhere
+  foreach {area box} $spare_areas {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set where $area
+      break
+    }
+  }
+  dict lappend found $where $group
+}
+
+foreach {area box} $spare_areas {
+  lassign $box x0 y0 x1 y1
+  set planned [expr {max(1, round(($x1 - $x0) / ($spare_pitch * $dbu))) \
+    * max(1, round(($y1 - $y0) / ($spare_pitch * $dbu)))}]
+  set count [expr {[dict exists $found $area] ? [llength [dict get $found $area]] : 0}]
+  report [expr {$count >= $planned}] spares [format \
+    "%s: %d spare groups in x %.1f to %.1f um, y %.1f to %.1f um, planned %d" \
+    $area $count [um $x0] [um $x1] [um $y0] [um $y1] $planned]
+}
+set strays [expr {[dict exists $found elsewhere] ? [dict get $found elsewhere] : {}}]
+report [expr {[llength $strays] == 0}] spares \
+  [format "%d groups, %d cells, %.0f um2; outside the logic areas: %d %s" [dict size $spare_groups] \
+  $spare_cells [expr {$spare_area / $dbu / $dbu}] [llength $strays] [lrange $strays 0 3]]
+
+# Each group holds its cells, fixed, with every input on a tie cell of at
+# most eight loads, the clock pins low, RESET_B high and the outputs open
+proc tie_value {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return open
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [expr {[llength [$net getBTerms]] ? "on a port" : "undriven"}]
+  }
+  switch [[[$driver getInst] getMaster] getName] {
+    sg13g2_tielo {return low}
+    sg13g2_tiehi {return high}
+  }
+  return "driven by [[$driver getInst] getName]"
+}
+
+set content_problems {}
+dict for {group members} $spare_groups {
+  set masters [dict create]
+  foreach inst $members {
+    set cell_master [[$inst getMaster] getName]
+    dict incr masters $cell_master
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend content_problems "[$inst getName] not fixed"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {[string match sg13g2_tie* $cell_master] ? ($loads == 0 || $loads > $tie_fanout_max) : $loads > 0} {
+          lappend content_problems "[$inst getName] drives $loads loads"
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin   [[$iterm getMTerm] getName]
+      set value [tie_value $iterm]
+      set wanted [expr {$pin eq "RESET_B" ? "high" : "low"}]
+      if {$value ne $wanted} {
+        lappend content_problems "[$inst getName]/$pin $value"
+      }
+    }
+  }
+  foreach {choices count} $spare_contents {
+    set have 0
+    foreach choice $choices {
+      if {[dict exists $masters $choice]} {
+        incr have [dict get $masters $choice]
+      }
+    }
+    if {$have < $count} {
+      lappend content_problems "$group has $have of $count [join $choices { or }]"
+    }
+  }
+}
+report [expr {[dict size $spare_groups] > 0 && [llength $content_problems] == 0}] spares \
+  "contents, ties and open outputs of [dict size $spare_groups] groups: [lrange $content_problems 0 3]"
+
+# On the sites of a row in its orientation, clear of the SRAMs, the
+# keep-out and the TopMetal1 straps, whose via stacks reach the rails
+set straps {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_pin_layer} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set row_orients [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_orients [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set place_problems {}
+dict for {group members} $spare_groups {
+  foreach inst $members {
+    set box  [$inst getBBox]
+    set name [$inst getName]
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+      lappend place_problems "$name off the site grid"
+    }
+    set in_row 0
+    if {[dict exists $row_orients [$box yMin]]} {
+      foreach segment [dict get $row_orients [$box yMin]] {
+        lassign $segment west east orient
+        if {[$box xMin] >= $west && [$box xMax] <= $east && [$inst getOrient] eq $orient} {
+          set in_row 1
+        }
+      }
+    }
+    if {!$in_row} {
+      lappend place_problems "$name outside a row or against its orientation"
+    }
+    foreach sram $macros {
+      set other [$sram getBBox]
+      if {[overlaps $box [$other xMin] [$other yMin] [$other xMax] [$other yMax]]} {
+        lappend place_problems "$name on [$sram getName]"
+      }
+    }
+    if {[overlaps $box $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
+      lappend place_problems "$name in the keep-out"
+    }
+    foreach strap $straps {
+      if {[overlaps $box {*}$strap]} {
+        lappend place_problems [format "%s under the strap at x %.2f um" $name [um [lindex $strap 0]]]
+        break
+      }
+    }
+  }
+}
+report [expr {[dict size $spare_groups] > 0 && [llength $place_problems] == 0}] spares \
+  "on row sites, clear of the SRAMs, the keep-out and the $supply_pin_layer straps: [lrange $place_problems 0 3]"
+
+# ==========================================================================
 # Scan chains
 # ==========================================================================
 
@@ -777,11 +989,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 report [expr {[llength $chain_problems] == 0}] scan \
   "$chain_count chains from test_si to test_so: [lrange $chain_problems 0 3]"
 
+# Spare flops and gates stay off the chains with their scan pins tied low
 set plain_flops 0
 set unchained   0
 set loose_enables 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^spare_[a-z0-9]+_\d+_} [$inst getName]]} {
+    continue
+  }
   if {[regexp {^(sg13g2_)(df.*)$} [$master getName] -> prefix rest] \
       && [[ord::get_db] findMaster ${prefix}s${rest}] ne "NULL"} {
     incr plain_flops

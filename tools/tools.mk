@@ -155,22 +155,31 @@ run-check-floorplan:
 	$(PLACE_FLOW) run RUN_SCRIPT=$(PROJECT)/$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=$(FLOORPLAN_CHECK_LOG) \
 	  FLOORPLAN_CHECK_DB=$(FLOORPLAN_CHECK_DB)
 
-# A copy of the placed database with group 2 moved out of its area, which
-# the check must fail
-FLOORPLAN_DAMAGE_DB := $(BUILD)/floorplan_damage/3_place.odb
+# Copies of the placed database that the check must fail: one with group 2
+# moved out of its area, one without the spare cells of group 2's area
+FLOORPLAN_DAMAGE_DIR := $(BUILD)/floorplan_damage
 
 .PHONY: run-check-floorplan-damage
 run-check-floorplan-damage:
-	rm -rf $(dir $(FLOORPLAN_DAMAGE_DB))
-	mkdir -p $(dir $(FLOORPLAN_DAMAGE_DB))
-	$(PLACE_FLOW) run RUN_SCRIPT=$(PROJECT)/tests/floorplan/move_group.tcl RUN_LOG_NAME_STEM=floorplan_damage \
-	  FLOORPLAN_DAMAGE_SOURCE=$(PLACE_RESULTS)/3_place.odb FLOORPLAN_DAMAGE_DB=$(FLOORPLAN_DAMAGE_DB)
-	if $(MAKE) --no-print-directory run-check-floorplan FLOORPLAN_CHECK_DB=$(FLOORPLAN_DAMAGE_DB) \
-	    FLOORPLAN_CHECK_LOG=check_floorplan_damage >$(dir $(FLOORPLAN_DAMAGE_DB))/check.log 2>&1; then \
-	  echo "check_floorplan.tcl passed a copy with group 2 moved"; \
-	  exit 1; \
-	fi
-	grep '^FAIL  groups       group 2:' $(dir $(FLOORPLAN_DAMAGE_DB))/check.log
+	rm -rf $(FLOORPLAN_DAMAGE_DIR)
+	status=0; \
+	for damage in move_group:'^FAIL  groups       group 2:' remove_spares:'^FAIL  spares       group 2: 0 spare groups'; do \
+	  name=$${damage%%:*}; \
+	  folder=$(FLOORPLAN_DAMAGE_DIR)/$$name; \
+	  mkdir -p $$folder; \
+	  $(PLACE_FLOW) run RUN_SCRIPT=$(PROJECT)/tests/floorplan/$$name.tcl RUN_LOG_NAME_STEM=floorplan_damage_$$name \
+	    FLOORPLAN_DAMAGE_SOURCE=$(PLACE_RESULTS)/3_place.odb FLOORPLAN_DAMAGE_DB=$$folder/3_place.odb || exit 1; \
+	  if $(MAKE) --no-print-directory run-check-floorplan FLOORPLAN_CHECK_DB=$$folder/3_place.odb \
+	      FLOORPLAN_CHECK_LOG=check_floorplan_$$name >$$folder/check.log 2>&1; then \
+	    echo "check_floorplan.tcl passed the copy of $$name.tcl"; \
+	    status=1; \
+	  elif ! grep "$${damage#*:}" $$folder/check.log; then \
+	    echo "check_floorplan.tcl failed the copy of $$name.tcl for another reason:"; \
+	    grep '^FAIL' $$folder/check.log || tail -n 20 $$folder/check.log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Equivalence

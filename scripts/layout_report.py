@@ -5,10 +5,12 @@
 # openroad -python -no_init -exit scripts/layout_report.py -- DEF LEF... [--png FILE]
 #
 # Reads a placed or routed DEF and prints, by unit, where the cells stand,
-# the share of each group's registers inside its area, the cell density of
-# the tiles, the hold cells by path class and the wire length. A unit is
-# named by its registers, and a logic cell belongs to the one unit whose
-# register inputs it reaches (cells that reach several are "shared").
+# the share of each group's registers inside its area, the spare cells of
+# each area, the cell density of the tiles, the hold cells by path class
+# and the wire length. A unit is named by its registers, and a logic cell
+# belongs to the one unit whose register inputs it reaches (cells that
+# reach several are "shared"). Spare cells are counted apart and left out
+# of every other table.
 
 import argparse
 import collections
@@ -24,6 +26,7 @@ from openroad import Design, Tech
 # core's east edge.
 GROUP_WIDTH_UM = 515.0
 GROUP_SHARE_MIN = 0.90
+MOUTH_CLEAR_UM = 80.0
 
 TILES_X = 6
 TILES_Y = 4
@@ -54,6 +57,14 @@ def is_register(inst):
     if master.isBlock():
         return True
     return any(mterm.getName() in ("CLK", "GATE_N") for mterm in master.getMTerms())
+
+
+def is_spare(inst):
+    return re.match(r"spare_[a-z0-9]+_\d+_", plain(inst.getName())) is not None
+
+
+def spare_group(inst):
+    return re.match(r"spare_[a-z0-9]+_\d+", plain(inst.getName())).group()
 
 
 def unit_of(name):
@@ -332,8 +343,10 @@ def main():
     core = block.getCoreArea()
     owner = units(block)
     domain = domains(block)
-    cells = [inst for inst in block.getInsts()
-             if inst.getMaster().getType() == "CORE" and not inst.getMaster().isFiller()]
+    placed = [inst for inst in block.getInsts()
+              if inst.getMaster().getType() == "CORE" and not inst.getMaster().isFiller()]
+    spares = [inst for inst in placed if is_spare(inst)]
+    cells = [inst for inst in placed if not is_spare(inst)]
 
     # Units
     print("Units")
@@ -358,7 +371,7 @@ def main():
             keepout_south = min(keepout_south, box.yMin())
     band = (keepout_south - core.yMin()) / 4.0
     west = core.xMax() - args.group_width * dbu
-    print("\nGroup registers inside their areas (x from %.1f um)" % (west / dbu))
+    print("\nGroup registers inside their areas (x from %.1f um), density without spares" % (west / dbu))
     failed = False
     for group in range(4):
         south = core.yMin() + group * band
@@ -385,8 +398,42 @@ def main():
                   group, south / dbu, north / dbu, inside, len(registers), 100.0 * share,
                   100.0 * (own + other) / box, 100.0 * own / box, 100.0 * other / box))
 
+    # Spare cells, by the area that holds each group's centre
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    spare_areas = []
+    if macros:
+        columns_west = min(box.xMin() for box in macros)
+        columns_east = max(box.xMax() for box in macros)
+        columns_south = min(box.yMin() for box in macros)
+        spare_areas.append(("south band", (columns_west, core.yMin(), columns_east, columns_south)))
+        spare_areas.append(("crossbar", (columns_east + MOUTH_CLEAR_UM * dbu, core.yMin(), west, keepout_south)))
+    for group in range(4):
+        south = core.yMin() + group * band
+        spare_areas.append(("group %d" % group, (west, south, core.xMax(), south + band)))
+    members = collections.defaultdict(list)
+    for inst in spares:
+        members[spare_group(inst)].append(inst)
+    found = collections.defaultdict(list)
+    for group, insts in members.items():
+        x = sum(centre(inst, dbu)[0] for inst in insts) / len(insts) * dbu
+        y = sum(centre(inst, dbu)[1] for inst in insts) / len(insts) * dbu
+        where = next((name for name, (x0, y0, x1, y1) in spare_areas if x0 <= x < x1 and y0 <= y < y1), "elsewhere")
+        found[where].extend(insts)
+    print("\nSpare cells by area")
+    print("%-12s %6s %6s %9s" % ("area", "groups", "cells", "area um2"))
+    for name in [name for name, _ in spare_areas] + ["elsewhere"]:
+        insts = found.get(name, [])
+        if name == "elsewhere" and not insts:
+            continue
+        print("%-12s %6d %6d %9.0f" % (name, len({spare_group(inst) for inst in insts}), len(insts),
+                                      sum(area_um2(inst, dbu) for inst in insts)))
+    spare_area = sum(area_um2(inst, dbu) for inst in spares)
+    print("%-12s %6d %6d %9.0f (%.2f%% of the cells, %.2f%% of their area)" % (
+        "total", len(members), len(spares), spare_area, 100.0 * len(spares) / max(1, len(placed)),
+        100.0 * spare_area / max(1.0, sum(area_um2(inst, dbu) for inst in placed))))
+
     # Tiles
-    print("\nCell density by tile (%d x %d, north row first)" % (TILES_X, TILES_Y))
+    print("\nCell density by tile without spares (%d x %d, north row first)" % (TILES_X, TILES_Y))
     tile_w = (core.xMax() - core.xMin()) / float(TILES_X)
     tile_h = (core.yMax() - core.yMin()) / float(TILES_Y)
     used = [[0.0] * TILES_X for _ in range(TILES_Y)]

@@ -309,6 +309,12 @@ One load of a 1,335-flop chain at 25 MHz takes 53.4 us. In functional use
 ``test_mode``, ``test_se`` and ``test_si`` are held at 0, and ``test_so``
 follows the last flop of each chain.
 
+From the next base-layer revision on, the block holds 16 groups of spare
+cells for metal-only fixes (Namaka-SDS Specification, section 8.6). Their
+flops and clock gates are on no chain, and their inputs are tied and their
+outputs open, so the ports, the chain lengths and the timing models do not
+change with them.
+
 9. Timing model
 ===============
 

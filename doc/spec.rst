@@ -540,6 +540,76 @@ similar length. Signals route on
 Metal1 to Metal5. TopMetal1 carries the vertical supply straps, and
 TopMetal2 is left to the top.
 
+8.6 Spare cells
+---------------
+
+Groups of spare cells stand over the logic areas, so that a later logic
+fix can be made in the metal and via layers alone. Each group holds the
+cells below, 15 in all, in two rows of 32.64 um (208.7 um2).
+
+=====================  =====  ================================================
+cell                   count  inputs
+=====================  =====  ================================================
+``sg13g2_nand2_1``     2      tied low
+``sg13g2_nor2_1``      2      tied low
+``sg13g2_inv_1``       2      tied low
+``sg13g2_mux2_1``      1      tied low
+``sg13g2_a21o_1``      1      tied low
+``sg13g2_buf_4``       1      tied low
+``sg13g2_sdfrbpq_1``   1      ``D``, ``SCD``, ``SCE`` and ``CLK`` low,
+                              ``RESET_B`` high
+``sg13g2_slgcp_1``     1      ``GATE``, ``SCE`` and ``CLK`` low
+``sg13g2_tielo``       3      none, eight loads each
+``sg13g2_tiehi``       1      none, the flop's ``RESET_B``
+=====================  =====  ================================================
+
+Every input is tied through a tie cell of its own group, and no tie cell
+drives more than the library's fanout limit of 8. ``RESET_B`` is tied high
+so that a glitch can never reset the flop. The clock pins of the flop and
+the gate are tied low, so the spares draw no clock power, and every output
+is open. The flop and the gate are on no scan chain (section 11).
+
+Each logic area gets a grid of groups at a pitch of about 400 um: its width
+and its height are each divided by 400 um and rounded, with at least one
+column and one row. The areas are those of sections 8.3 and 8.4, with the
+group areas 515 um wide, as the floorplan check counts them. The
+following table gives the grid of each area.
+
+==============  ===================  ======  ======
+area            size (um)            grid    groups
+==============  ===================  ======  ======
+south band      1,669.1 x 638.9      4 x 2   8
+crossbar        181.0 x 1,482.1      1 x 4   4
+group 0 to 3    515.0 x 370.5        1 x 1   1 each
+total                                        16
+==============  ===================  ======  ======
+
+The 16 groups hold 240 cells and 3,338 um2: 176 spare gates, 0.5% of the
+34,377 synthesized cells, and 64 tie cells. No logic cell is more than
+320 um from a group, the farthest being in the corners of a group area.
+
+A group stands at the centre of its grid cell, moved by whole sites or rows
+to the nearest place that is clear of the SRAMs, the keep-out and the
+TopMetal1 straps with 1 um on each side, since the rails' via stacks under
+those straps take the pin tracks. Its cells are fixed on the sites of two
+rows, in each row's orientation, after global placement and before repair
+and legalization, so that global placement is the same as without them.
+Every spare but the flop is kept from buffer removal and repair
+(``dont_touch``), as are the tie nets that do not reach the flop. The flop
+is not, because the tree builder stops on a kept flop. The flow checks after
+placement, after the clock-tree repair and after the repair of the routed
+design that each spare keeps its cell, its place and its ties.
+
+A metal-only fix takes the unused cells of the nearest group. Each input
+that the fix needs is cut from its tie net and wired to the fix's net, and
+the output is wired to its loads. The cells stay where they are, so only the
+metal and via layers change, which the fix's sign-off holds with the
+``frozen`` check of the base layers. The ``buf_4`` can drive a long new
+wire. A flop taken into use needs its clock from a leaf of its tree with a
+free pin, since a leaf holds at most eight, or through the group's
+``buf_4`` as a new leaf, and it stays off the chains with its scan enable
+low. A tie cell whose loads have all been taken is left in place.
+
 9. Power grid
 =============
 
@@ -641,7 +711,8 @@ the fabric mux.
 Every flop is a scan flop. The flops form eight chains, ``test_si[c]`` to
 ``test_so[c]``, balanced within 5%, at about 1,220 flops each at
 ``SLICE_DEPTH`` 2 and 1,470 at ``SLICE_DEPTH`` 3. One load of the longest
-chain at 25 MHz then takes 49 or 59 us.
+chain at 25 MHz then takes 49 or 59 us. The spare flops and clock gates
+(section 8.6) are on no chain, with their scan enables tied low.
 
 The chains are stitched by location after the first global placement. Each
 chain keeps to one clock tree where balance allows, and a lockup latch
@@ -900,7 +971,11 @@ follows.
        within 5%, routing layers, at least 90% of each group's registers
        in its area (section 8.4) and only bank registers in the channels
        and the north rows (clock gates that the tree step fixed there are
-       listed apart), failing on a copy with group 2 moved out
+       listed apart), and in each logic area at least its grid's count of
+       spare groups, each with its cells, ties, open outputs and a fixed
+       place on the rows clear of the straps (section 8.6), failing on a
+       copy with group 2 moved out and on a copy without the spares of
+       group 2's area
    * - proofs of the lost-reset mutants that the sign-off leaves undecided
        (mutants 7 and 10)
      - each unit with the mutant equal to the original at its outputs in
@@ -916,8 +991,8 @@ RTL freeze. It then runs the flow through global placement, which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, and proves the last netlist of that flow
 equal to the RTL. It also runs ``signoff run --early`` on the placed design
-and the floorplan and scan target check with its run on a damaged copy, and
-the proofs of the lost-reset mutants. For release 1.2 it applies the
+and the floorplan and scan target check with its runs on two damaged
+copies, and the proofs of the lost-reset mutants. For release 1.2 it applies the
 patches, runs ``lock``, ``design`` and ``bench`` of the ECO's configuration,
 and builds the ECO on the routed release 1.1 database and proves its netlist
 equal to the patched RTL.

@@ -391,7 +391,11 @@ def trace_chains(netlist, cells):
     return [trace_chain(index, netlist, cells) for index in range(CHAINS)]
 
 
-# Every register must sit on a chain, and a lockup latch must never clear.
+# Every register but the spare flops must sit on a chain, and a lockup latch
+# must never clear.
+SPARE = re.compile(r"\\?spare_[a-z0-9]+_\d+_")
+
+
 def coverage_problems(chains, netlist, cells):
     problems = []
     on_chains = {id(flop) for chain in chains for flop in chain.flops}
@@ -399,7 +403,7 @@ def coverage_problems(chains, netlist, cells):
     no_scan = []
     for instance in netlist.instances:
         cell = cells[instance.cell]
-        if cell.state != "ff":
+        if cell.state != "ff" or SPARE.match(instance.name.strip()):
             continue
         if not cell.scan_in:
             no_scan.append(instance)

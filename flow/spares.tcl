@@ -250,7 +250,7 @@ foreach place $places {
     lset cursor $row [expr {[lindex $cursor $row] + [$lib_cell getWidth]}]
 
     if {[dict exists $tie_pins $master]} {
-      set net [odb::dbNet_create $block ${group}_$cell]
+      set net [odb::dbNet_create $block ${group}_${cell}_net]
       [$inst findITerm [dict get $tie_pins $master]] connect $net
       dict set nets $cell $net
     }

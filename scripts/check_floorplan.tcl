@@ -712,9 +712,10 @@ report [expr {[llength $strays] == 0}] spares \
   [format "%d groups, %d cells, %.0f um2; outside the logic areas: %d %s" [dict size $spare_groups] \
   $spare_cells [expr {$spare_area / $dbu / $dbu}] [llength $strays] [lrange $strays 0 3]]
 
-# Each group holds its cells, fixed, with every input on a tie cell of at
-# most eight loads, the clock pins low, RESET_B high and the outputs open
-proc tie_value {iterm} {
+# Each group holds its cells, fixed, with every input on a tie cell of its
+# own of at most eight loads, the clock pins low, RESET_B high and the
+# outputs open
+proc tie_value {iterm group} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return open
@@ -723,11 +724,14 @@ proc tie_value {iterm} {
   if {$driver eq "NULL"} {
     return [expr {[llength [$net getBTerms]] ? "on a port" : "undriven"}]
   }
-  switch [[[$driver getInst] getMaster] getName] {
-    sg13g2_tielo {return low}
-    sg13g2_tiehi {return high}
+  set source [$driver getInst]
+  if {[string match ${group}_* [$source getName]]} {
+    switch [[$source getMaster] getName] {
+      sg13g2_tielo {return low}
+      sg13g2_tiehi {return high}
+    }
   }
-  return "driven by [[$driver getInst] getName]"
+  return "driven by [$source getName]"
 }
 
 set content_problems {}
@@ -752,7 +756,7 @@ dict for {group members} $spare_groups {
         continue
       }
       set pin   [[$iterm getMTerm] getName]
-      set value [tie_value $iterm]
+      set value [tie_value $iterm $group]
       set wanted [expr {$pin eq "RESET_B" ? "high" : "low"}]
       if {$value ne $wanted} {
         lappend content_problems "[$inst getName]/$pin $value"

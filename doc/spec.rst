@@ -586,7 +586,8 @@ total                                        16
 
 The 16 groups hold 240 cells and 3,338 um2: 176 spare gates, 0.5% of the
 34,377 synthesized cells, and 64 tie cells. No logic cell is more than
-320 um from a group, the farthest being in the corners of a group area.
+about 320 um from a group, the farthest being in the corners of a group
+area.
 
 A group stands at the centre of its grid cell, moved by whole sites or rows
 to the nearest place that is clear of the SRAMs, the keep-out and the

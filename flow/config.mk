@@ -90,6 +90,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_regions.tcl
 # netlist alone, and the repair after it buffers.
 export GPL_KEEP_OVERFLOW = 0
 
+# Spare cells for metal-only fixes are fixed on their grid by the stitching
+# hook, after global placement and before repair and legalization. Fixed
+# before global placement, they shifted it enough that two or three
+# scheduler registers it left over an SRAM were legalized into a bank
+# channel.
+export SPARES_TCL = $(FLOW_DIR)/spares.tcl
+
 # Chains are stitched by location once the cells have places. No chain
 # ends on the first stage of a synchronizer (first_q of sds_sync2).
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
@@ -123,6 +130,10 @@ export CTS_EARLY_TAP_DELAY  =
 export CTS_CORE_DELAY       = sg13g2_buf_2 sg13g2_buf_16
 export CTS_FABRIC_TAP_DELAY = sg13g2_dlygate4sd3_1
 
+# Delay behind each bank's write-data clock gate, as useful skew for hold
+# at the SRAM inputs
+export CTS_SRAM_WRITE_DELAY = sg13g2_dlygate4sd1_1
+
 # The half-rate and quarter-rate trees' median sinks land this far (ns)
 # ahead of the core tree's, as useful skew for hold at the crossings
 export CTS_DIVIDED_LEAD = 0.15
@@ -131,6 +142,10 @@ export CTS_DIVIDED_LEAD = 0.15
 # the tree built, so that port budgets count from the tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# Hold is repaired on routes, at global routing and in the routed repair,
+# and not on the placement's estimates after the tree (see post_cts.tcl)
+export POST_CTS_HOLD = 0
 export SHIFT_SDC              = $(PROJECT_DIR)/constraints/shift.sdc
 export FLOW_DIR
 
@@ -149,8 +164,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
 # Data slew limit (ns) of the routed repair, below the library's 2.5 ns
-# because sign-off's maximum RC rules lengthen slow edges on long wires most
-export ECO_MAX_SLEW = 1.0
+# because sign-off's maximum RC rules lengthen slow edges on long wires
+# most. Releases 1.0 to 1.2 held 1 ns, when setup at slow had 0.2 to 0.9 ns
+# in hand; with 1.1 ns in hand, 1.5 ns saved 4,500 um2 of buffers.
+export ECO_MAX_SLEW = 1.5
 
 # Worst setup and hold slack in ns at global route below which detailed
 # routing does not start

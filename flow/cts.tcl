@@ -606,6 +606,53 @@ for {set round 0} {$round < 12} {incr round} {
 puts "Tree balance: $balance_added delay cells at the tree roots"
 
 # ==========================================================================
+# SRAM clocks
+# ==========================================================================
+
+# The SRAMs hold their data inputs 1.03 ns past the clock at the slow corner
+# and 0.41 ns at the fast one, against some 0.34 and 0.15 ns of
+# clock-to-output of the registers that drive them, so hold repair padded
+# every data, address and control input with two or three delay cells
+# (1,467 cells, 20,900 um2, in the trial without this step). Each SRAM's
+# clock pin therefore leaves its leaf buffer for the net above it, and each
+# bank's write-data registers take a delay cell behind their clock gate.
+# Both move the clock into the SRAM's hold window by about a buffer's delay,
+# well within the 0.6 ns of skew allowed between an SRAM and the registers
+# that it feeds and is fed by.
+set sram_lifted 0
+foreach inst [instances_matching {^u_bank\d/u_sram/u_cell$}] {
+  set pin [$inst findITerm A_CLK]
+  set leaf [[[$pin getNet] getFirstOutput] getInst]
+  if {![is_buffer $leaf]} {
+    error "the clock of [plain_name $inst] comes from [plain_name $leaf], not a leaf buffer"
+  }
+  set parent_net [[$leaf findITerm A] getNet]
+  $pin disconnect
+  $pin connect $parent_net
+  set leaf_net [[$leaf findITerm X] getNet]
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  incr sram_lifted
+}
+set write_delays 0
+foreach gate [instances_matching {^u_bank\d/u_wdata_gate/u_cell$}] {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$gate getLocation] x y
+  delay_chain [string map {/ _} [plain_name $gate]]_delay $net $loads $::env(CTS_SRAM_WRITE_DELAY) \
+    [expr {$x / double($dbu) + 4.0}] [expr {$y / double($dbu)}]
+  incr write_delays
+}
+puts "SRAM clocks: $sram_lifted clock pins one level up, $write_delays write-data trees held back"
+
+# ==========================================================================
 # Port buffers
 # ==========================================================================
 

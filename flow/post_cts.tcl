@@ -56,6 +56,12 @@ if {[info exists ::env(POST_CTS_HOLD)] && !$::env(POST_CTS_HOLD)} {
 detailed_placement
 check_placement -verbose
 
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/check_spares.tcl
+
 estimate_parasitics -placement
 report_tns
 report_wns

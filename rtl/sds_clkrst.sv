@@ -139,6 +139,24 @@ module sds_clkrst (
     end
   end
 
+  // A scan-test reset pulse can fall between two core edges with core_rst_n
+  // high at both, which a disable iff evaluated only at the clock misses.
+  // The checks that look one edge back skip the edge after a reset
+  // assertion. These counters drive nothing and are removed by synthesis.
+  int unsigned resets_asserted = 0;
+  int unsigned resets_at_edge  = 0;
+  logic        reset_since_edge;
+
+  always @(negedge core_rst_n) begin
+    resets_asserted <= resets_asserted + 1;
+  end
+
+  always @(posedge clk_core) begin
+    resets_at_edge <= resets_asserted;
+  end
+
+  assign reset_since_edge = (resets_asserted != resets_at_edge);
+
   a_quarter_on_half_rise : assert property (
     @(posedge clk_core) disable iff (!core_rst_n || !checks_on)
     $rose(div_quarter_q) |-> $rose(div_half_q)
@@ -151,12 +169,12 @@ module sds_clkrst (
 
   a_half_phase_before_rise : assert property (
     @(posedge clk_core) disable iff (!core_rst_n || !checks_on)
-    (core_rst_n && half_phase) |=> $rose(div_half_q)
+    (core_rst_n && half_phase) |=> reset_since_edge || $rose(div_half_q)
   );
 
   a_quarter_phase_before_rise : assert property (
     @(posedge clk_core) disable iff (!core_rst_n || !checks_on)
-    (core_rst_n && quarter_phase) |=> $rose(div_quarter_q)
+    (core_rst_n && quarter_phase) |=> reset_since_edge || $rose(div_quarter_q)
   );
 
 endmodule

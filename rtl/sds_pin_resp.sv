@@ -73,18 +73,36 @@ module sds_pin_resp
     assign hold_toggle[e] = toggle_q;
   end
 
+  // A scan-test reset pulse can fall between two core edges with core_rst_n
+  // high at both, which a disable iff evaluated only at the clock misses.
+  // The checks that look one edge back skip the edge after a reset
+  // assertion. These counters drive nothing and are removed by synthesis.
+  int unsigned resets_asserted = 0;
+  int unsigned resets_at_edge  = 0;
+  logic        reset_since_edge;
+
+  always @(negedge core_rst_n) begin
+    resets_asserted <= resets_asserted + 1;
+  end
+
+  always @(posedge clk_core) begin
+    resets_at_edge <= resets_asserted;
+  end
+
+  assign reset_since_edge = (resets_asserted != resets_at_edge);
+
   // Phase rule. The checks name the module-level arrays, because one
   // simulator keeps a single history for a sampled-value function on
   // same-named variables of different generate blocks.
   for (genvar e = 0; e < HOLD_ENTRIES; e++) begin : g_hold_checks
     a_hold_data : assert property (
       @(posedge clk_core) disable iff (!core_rst_n)
-      phase |=> $stable(hold_data[e])
+      phase |=> reset_since_edge || $stable(hold_data[e])
     );
 
     a_hold_toggle : assert property (
       @(posedge clk_core) disable iff (!core_rst_n)
-      phase |=> $stable(hold_toggle[e])
+      phase |=> reset_since_edge || $stable(hold_toggle[e])
     );
   end
 

@@ -687,6 +687,24 @@ module sds_sched
   // Assertions
   // --------------------------------------------------------------------------
 
+  // A scan-test reset pulse can fall between two core edges with core_rst_n
+  // high at both, which a disable iff evaluated only at the clock misses.
+  // The checks that look one edge back skip the edge after a reset
+  // assertion. These counters drive nothing and are removed by synthesis.
+  int unsigned resets_asserted = 0;
+  int unsigned resets_at_edge  = 0;
+  logic        reset_since_edge;
+
+  always @(negedge core_rst_n) begin
+    resets_asserted <= resets_asserted + 1;
+  end
+
+  always @(posedge clk_core) begin
+    resets_at_edge <= resets_asserted;
+  end
+
+  assign reset_since_edge = (resets_asserted != resets_at_edge);
+
   a_cycle_half : assert property (
     @(posedge clk_core) disable iff (!core_rst_n)
     half_phase == ~cycle_q[0]
@@ -701,44 +719,44 @@ module sds_sched
     if (g < HALF_GROUPS) begin : g_half
       a_run_toggle : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        half_phase |=> $stable(run_toggle[g])
+        half_phase |=> reset_since_edge || $stable(run_toggle[g])
       );
       a_run_shift_len : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        half_phase |=> $stable(run_shift_len[g])
+        half_phase |=> reset_since_edge || $stable(run_shift_len[g])
       );
       a_run_loads : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        half_phase |=> $stable(run_loads[g])
+        half_phase |=> reset_since_edge || $stable(run_loads[g])
       );
       a_run_capture : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        half_phase |=> $stable(run_capture[g])
+        half_phase |=> reset_since_edge || $stable(run_capture[g])
       );
       a_run_chain_len : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        half_phase |=> $stable(run_chain_len[g])
+        half_phase |=> reset_since_edge || $stable(run_chain_len[g])
       );
     end else begin : g_quarter
       a_run_toggle : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        quarter_phase |=> $stable(run_toggle[g])
+        quarter_phase |=> reset_since_edge || $stable(run_toggle[g])
       );
       a_run_shift_len : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        quarter_phase |=> $stable(run_shift_len[g])
+        quarter_phase |=> reset_since_edge || $stable(run_shift_len[g])
       );
       a_run_loads : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        quarter_phase |=> $stable(run_loads[g])
+        quarter_phase |=> reset_since_edge || $stable(run_loads[g])
       );
       a_run_capture : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        quarter_phase |=> $stable(run_capture[g])
+        quarter_phase |=> reset_since_edge || $stable(run_capture[g])
       );
       a_run_chain_len : assert property (
         @(posedge clk_core) disable iff (!core_rst_n)
-        quarter_phase |=> $stable(run_chain_len[g])
+        quarter_phase |=> reset_since_edge || $stable(run_chain_len[g])
       );
     end
   end
@@ -756,7 +774,8 @@ module sds_sched
 
   a_request_stable : assert property (
     @(posedge clk_core) disable iff (!core_rst_n)
-    req_valid_q && !req_ready |=> req_valid_q && $stable(req_pin_q) && $stable(req_addr)
+    req_valid_q && !req_ready
+      |=> reset_since_edge || (req_valid_q && $stable(req_pin_q) && $stable(req_addr))
   );
 
 endmodule

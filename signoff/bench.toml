@@ -19,3 +19,10 @@ plusargs = ["+test=workload",
             "+test=coincidence,status_coincidence",
             "+test=random +seed=1",
             "+test=random +seed=2"]
+
+# Core resets in scan test, with the core clock stopped at each core edge
+# of the quarter-rate cycle while half-rate reads are in flight.
+[[extra_bench]]
+top      = "scan_reset_tb"
+files    = ["tb/sds_model.sv", "tb/scan_reset_tb.sv"]
+plusargs = ["+seed=1"]

@@ -1,5 +1,5 @@
 # ==========================================================================
-# bench.toml : testbench runs at the larger slice depth
+# bench.toml : testbench runs beside those of the design file
 # ==========================================================================
 
 # The same bench with three slices per pin, on every run that design.json
@@ -21,8 +21,15 @@ plusargs = ["+test=workload",
             "+test=random +seed=2"]
 
 # Core resets in scan test, with the core clock stopped at each core edge
-# of the quarter-rate cycle while half-rate reads are in flight.
+# of the quarter-rate cycle while half-rate reads are in flight, at both
+# slice depths.
 [[extra_bench]]
 top      = "scan_reset_tb"
 files    = ["tb/sds_model.sv", "tb/scan_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top      = "scan_reset_tb"
+files    = ["tb/sds_model.sv", "tb/scan_reset_tb.sv"]
+defines  = ["SDS_SLICE_DEPTH=3"]
 plusargs = ["+seed=1"]

@@ -407,8 +407,8 @@ a clear against its OKAY, an access in the first ``hclk`` cycle after a
 core reset, and the cone copy's hazards for the six bits (register names,
 scan multiplexers, multi-output cells, clock gates and tie cells).
 
-The release 1.2 testbench found one more fault, in the frozen RTL, which
-the following table lists.
+The release 1.2 testbench found one more fault, in the RTL assertions,
+which the following table lists.
 
 .. list-table::
    :header-rows: 1
@@ -425,14 +425,19 @@ the following table lists.
        assertions of the form ``a |=> $stable(b)`` with ``disable iff`` on
        the core reset compare a value sampled before the pulse with one
        after it, with no clock edge between (``a_run_*``,
-       ``a_half_phase_before_rise``, ``a_hold_*``, ``a_request_stable``).
+       ``a_half_phase_before_rise``, ``a_quarter_phase_before_rise``,
+       ``a_hold_*``, ``a_request_stable``), because the simulator of the
+       sign-off evaluates ``disable iff`` only at the clock.
        ``a_run_toggle`` of ``sds_sched`` fired when the clock stopped just
        after a half-rate phase.
      - low
-     - None in the frozen RTL, as only the assertions are wrong and the
-       logic behaves as specified. ``+test=scan_reset`` stops the clock
-       only on the third core edge of a quarter-rate cycle with no request
-       waiting, so half-rate lane reads are never in flight at its pulses.
-     - ``+test=scan_reset`` (32 pulses, 16 with bank reads in flight, every
-       bank 3 to 5 times)
-     - open, listed
+     - Fixed in the RTL assertions. Each module with such a check counts
+       the assertions of its core reset, and the check passes the first
+       core edge after one. In functional mode that edge lies inside the
+       reset, so the checks hold as before. The logic is unchanged, and
+       the synthesized netlist is the same file as before the fix.
+     - ``scan_reset_tb`` (``+seed=1``, at ``SLICE_DEPTH`` 2 and 3): 16
+       pulses, 4 after each core edge of the quarter-rate cycle, each with
+       half-rate lane reads in flight and a request waiting, and a complete
+       run checked after each. Also ``+test=scan_reset``.
+     - passed, bench at ``9fbbb73``

@@ -159,7 +159,12 @@ def domains(block):
             if divider:
                 found.add(divider)
                 continue
-            inputs = [net for iterm, net in signal_inputs(cell, clocks=True)]
+            if "lgcp" in cell.getMaster().getName():
+                # a clock gate's enable (GATE) is data, not clock
+                inputs = [net for iterm, net in signal_inputs(cell, clocks=True)
+                          if iterm.getMTerm().getName() == "CLK"]
+            else:
+                inputs = [net for iterm, net in signal_inputs(cell, clocks=True)]
             if not inputs:
                 inputs = [net for iterm, net in signal_inputs(cell)]
             for upstream in inputs:
@@ -276,7 +281,7 @@ def port_paths(block):
 COLOURS = {"u_group0": (220, 30, 30), "u_group1": (240, 140, 0), "u_group2": (200, 180, 0),
            "u_group3": (150, 60, 200), "u_sched": (30, 90, 220), "u_xbar": (0, 170, 170),
            "u_regs": (40, 160, 40), "u_ahb": (0, 90, 0), "u_failcnt": (255, 0, 200),
-           "u_fill": (120, 70, 20), "u_clkrst": (0, 0, 0), "bank": (130, 130, 130),
+           "u_fill": (120, 70, 20), "u_clkrst": (110, 110, 110), "bank": (130, 130, 130),
            "macro": (60, 60, 60)}
 
 
@@ -299,11 +304,15 @@ def picture(block, owner, path, scale=2.0, start=None):
     width = int(die.xMax() / dbu / scale) + 1
     height = int(die.yMax() / dbu / scale) + 1
     pixels = [bytearray(b"\xff" * (3 * width)) for _ in range(height)]
+    spares = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             colour = COLOURS["macro"]
         elif master.getType() != "CORE" or master.isFiller():
+            continue
+        elif plain(inst.getName()).startswith("spare_"):
+            spares.append(inst)
             continue
         elif start is not None:
             colour = (220, 20, 20) if plain(inst.getName()) not in start else (215, 215, 215)
@@ -315,6 +324,18 @@ def picture(block, owner, path, scale=2.0, start=None):
             row = pixels[height - 1 - min(y, height - 1)]
             for x in range(int(box.xMin() / dbu / scale), min(int(box.xMax() / dbu / scale) + 1, width)):
                 row[3 * x:3 * x + 3] = bytes(colour)
+
+    # Spare cells in black, drawn last and 8 um wider on each side, so that
+    # a group of 15 cells shows as a mark
+    for inst in spares:
+        box = inst.getBBox()
+        margin = 8.0 * dbu
+        for y in range(int((box.yMin() - margin) / dbu / scale), int((box.yMax() + margin) / dbu / scale) + 1):
+            row = pixels[height - 1 - min(max(y, 0), height - 1)]
+            x0 = max(0, int((box.xMin() - margin) / dbu / scale))
+            x1 = min(int((box.xMax() + margin) / dbu / scale) + 1, width)
+            for x in range(x0, x1):
+                row[3 * x:3 * x + 3] = b"\x00\x00\x00"
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
     def chunk(kind, data):

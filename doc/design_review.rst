@@ -434,8 +434,11 @@ the following table lists.
      - Fixed in the RTL assertions. Each module with such a check counts
        the assertions of its core reset, and the check passes the first
        core edge after one. In functional mode that edge lies inside the
-       reset, so the checks hold as before. The logic is unchanged, and
-       the synthesized netlist is the same file as before the fix.
+       reset, so the checks hold as before. The logic is unchanged. On
+       release 1.2's RTL the synthesized netlist was the same file before
+       and after the fix; on release 1.3's RTL synthesis gives a netlist
+       of the same size in another mix of cells, which ``make
+       release-equivalence`` proves equal to release 1.2's RTL.
      - ``scan_reset_tb`` (``+seed=1``, at ``SLICE_DEPTH`` 2 and 3): 16
        pulses, 4 after each core edge of the quarter-rate cycle, each with
        half-rate lane reads in flight and a request waiting, and a complete

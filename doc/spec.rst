@@ -1088,3 +1088,65 @@ figure              bound and reason
 Ports, pin shapes and order, outline, clock tree and the placement of every
 start cell that stays are kept, and the frozen check compares each of them
 with release 1.1's routed database.
+
+16. Release 1.3
+===============
+
+16.1 Change
+-----------
+
+Release 1.3 is a base-layer revision with release 1.2's function, pins,
+outline, SRAM places and power grid. It spends less power and cell area,
+and carries the spare cells of section 8.6 for later metal-only fixes. The
+following table gives its changes and their reasons. The figures behind
+each reason come from the breakdown of release 1.2 (run r23) and the
+trials of run r24.
+
+==========================================  ==========================================================
+change                                      reason
+==========================================  ==========================================================
+clock gate per configuration word           656 configuration bits, the fill-drop counter and the
+(``sds_regs_word``), for the fill-drop      256 fail counter bits ran free on the core clock at
+counter and per fail counter                about 5 uW each, 4.6 mW in all, and load seldom. A
+                                            gate stands in for each load enable, so the enable
+                                            multiplexers go too.
+buffer after each root delay cell           a delay cell alone at the core root drove the tree's
+                                            first level and added 0.71 ns for 0.25 ns
+divided trees 0.15 ns ahead of the core     hold on the core-to-divided crossing paths, whose
+tree (``CTS_DIVIDED_LEAD``)                 setup has a whole divided period
+SRAM clock pins one level up the tree, and  the SRAMs' hold times (1.03 ns at slow on the data
+a delay cell behind each write-data gate    inputs) padded every input with two or three delay
+                                            cells
+hold repair on routed wires only, with a    sign-off's hold slack came within 5 ps of the margin
+margin of 0.05 ns                           in releases 1.1 and 1.2, and placement estimates
+                                            padded the SRAM inputs twice
+routed repair's slew limit 1.5 ns           1 ns was set when setup at slow had 0.2 to 0.9 ns in
+                                            hand
+ports fixed from release 1.2's abstract     the pin placer moved 182 ports for the new netlist
+                                            (``FIXED_PINS_LEF``)
+==========================================  ==========================================================
+
+The ``ID`` register still reads version 2, because the function is release
+1.2's. Every RTL change is proved equal to release 1.2's RTL in functional
+mode (``test_se`` and ``test_mode`` at 0) by ``make release-equivalence``,
+which takes release 1.2's RTL from ``tests/cases/release-1.2`` and lets a
+clock gate of the netlist stand for a load enable of the reference.
+
+16.2 Bounds
+-----------
+
+The sign-off configuration binds release 1.3's figures as goals. Hold
+cells are counted by the layout report, and the own checks bound them.
+
+=====================================  ===================  =====================
+figure                                 release 1.2 (r20)    release 1.3 bound
+=====================================  ===================  =====================
+power, ``func``, workload (estimate)   28.63 mW             at most 27.2 mW
+cell area, spare cells included        1,044,487 um2        at most 1,013,000 um2
+wire length                            5,404,000 um         at most 4,900,000 um
+hold cells                             4,107                at most 3,000
+setup slack, ``func``, slow            +0.876 ns            at least +0.30 ns
+=====================================  ===================  =====================
+
+The setup bound keeps 0.3 ns for metal-only fixes on this revision. Every
+other target of sections 10 to 13 holds as in release 1.2.

@@ -44,7 +44,7 @@ sign-off's cell area is the total without the SRAMs.
     registers core free                           2024    10.067   35.2%      128634    5.7%
     clock tree buffers                            2134     6.882   24.0%       21903    1.0%
     registers half gated                          1024     2.928   10.2%       65030    2.9%
-    registers core gated                          5713     1.815    6.3%      363178   16.2%
+    registers core gated                          5812     1.815    6.3%      369488   16.5%
     repair buffers                                9739     1.477    5.2%       73926    3.3%
     registers quarter gated                       1024     1.463    5.1%       65028    2.9%
     registers half free                            360     1.054    3.7%       22872    1.0%
@@ -61,7 +61,6 @@ sign-off's cell area is the total without the SRAMs.
     hold cells, scan                               291     0.013    0.0%        2408    0.1%
     lockup latches                                   5     0.009    0.0%         145    0.0%
     hold cells, other                               91     0.001    0.0%         704    0.0%
-    registers unclocked gated                       99     0.000    0.0%        6310    0.3%
     tie cells                                     2518     0.000    0.0%       18275    0.8%
     hold cells, divided to core                      1     0.000    0.0%           7    0.0%
     antenna diodes                                   1     0.000    0.0%           5    0.0%

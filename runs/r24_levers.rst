@@ -1,0 +1,122 @@
+.. ==========================================================================
+.. r24_levers.rst : trials of release 1.3's power and area levers
+.. ==========================================================================
+
+==================================================
+Run r24: trials of release 1.3's power and area levers
+==================================================
+
+1. What ran
+===========
+
+Each trial ran the whole flow, from synthesis to the routed GDS, in a copy
+of the working tree with its own build folder, four threads a stage, and
+took four to six minutes. Each was judged by the layout report on the
+routed DEF (``make layout-report``: hold cells by path class, cell area
+without the spare cells, wire) and, where the row gives power and slack,
+by the sign-off's ``power``, ``slack``, ``clocks`` and ``electrical``
+checks (``signoff run ... --only``, each with its own output folder). The
+levers are those that run r23 chose from release 1.2's breakdown. No trial
+is a commit; the commits that carry the kept levers name the trials.
+
+Power rests on the SRAMs' typical-only power model, so it is an estimate.
+The cell area of the layout report leaves out the spare cells, which the
+last trial adds (3,338 um2).
+
+2. Trials
+=========
+
+The following table gives each trial with its change against the row
+above it and its figures. Hold cells count the SRAM inputs apart. Release
+1.2 (run r20) had 4,107 hold cells, of which 1,656 on the SRAM inputs,
+1,044,487 um2 of cells, 5.40 m of wire and 28.63 mW.
+
+=====  ===============================================  ============  =========  =======  =======  ========  ========
+trial  change                                           hold cells    cell area  wire     power    setup     hold
+                                                        (SRAM)        (um2)      (m)      (mW)     (ns)      (ns)
+=====  ===============================================  ============  =========  =======  =======  ========  ========
+rg1    clock gates for the configuration words, the     6,856         1,048,366  4.839    23.40    +0.992    +0.101
+       fill-drop counter and the fail counters          (1,981)
+A1     a buffer after each root delay cell              4,209         1,025,673  4.808    \-       \-        \-
+                                                        (2,199)
+B1     divided trees 0.15 ns ahead, hold margin         2,220         1,011,125  4.803    23.09    +0.554    +0.078
+       0.05 ns                                          (1,722)
+A2     tie cells shared by up to eight neighbouring     1,745         1,006,792  4.789    \-       \-        \-
+       tied pins (dropped)                              (1,467)
+C1     power recovery by downsizing after the tree      \-            \-         \-       \-       \-        \-
+       to a setup slack of 0.5 ns (dropped)
+D1     ports fixed from release 1.2's abstract          2,108         1,016,077  4.768    23.43    +1.118    +0.081
+                                                        (1,467)
+E1     SRAM clock pins one level up, a delay cell       2,183         1,016,191  4.771    \-       \-        \-
+       behind each write-data gate                      (1,456)
+E2     E1, hold repaired on routes only                 2,053         1,012,789  4.767    \-       \-        \-
+                                                        (1,438)
+E3     a larger write-data delay, no SRAM pin step,     2,559         1,017,467  4.773    \-       \-        \-
+       hold on routes only (dropped)                    (1,267)
+E5     D1, hold repaired on routes only                 2,428         1,018,125  4.770    \-       \-        \-
+                                                        (1,771)
+E4     E5, routed repair's slew limit 1.5 ns            2,427         1,013,589  4.764    \-       \-        \-
+                                                        (1,772)
+F1     E2 with the slew limit of E4 and the spare       2,024         1,002,327  4.712    see r25  see r25   see r25
+       cells                                            (1,100)
+=====  ===============================================  ============  =========  =======  =======  ========  ========
+
+3. Causes and findings
+======================
+
+The clock gates took the power from 28.63 to 23.4 mW at once, as the
+breakdown foresaw. They also moved the clock tree: the core tree's median
+sink came out 0.27 ns ahead of the quarter-rate tree, and the tree step
+held it back with a delay cell at the root that drove the tree's whole
+first level and added 0.71 ns for a nominal 0.25 ns. The step then raised
+every other tree to the core's, and hold repair padded 3,963 core-to-divided
+paths. With a strong buffer after each root delay cell (A1) the step
+lands within its 0.05 ns tolerance, and 907 such cells remain. Landing the
+divided trees 0.15 ns ahead of the core tree (B1) takes the rest, as the
+core-to-divided paths have a whole divided period for setup, and a hold
+margin of 0.05 ns in place of 0.1 ns took some 480 cells off the SRAM
+inputs.
+
+Sharing tie cells (A2) merged 1,440 tie cells at legalization, but the
+clock tree stage's repair gave the tied reset pins their own tie cells
+again, for the wire that a shared tie puts on an asynchronous reset pin,
+and the routed block had 2,519 tie cells as before. The lever was dropped.
+Power recovery by downsizing after the tree (C1) changed no cell: the worst
+setup slack was then 0.537 ns against the 0.5 ns kept, and the logic is of
+drive 1 almost throughout. It was dropped too.
+
+The new netlist moved 182 of the 281 ports under the pin placer, so the
+ports are now fixed from release 1.2's abstract (D1). The cell area of D1
+and of the runs after it lies 5,000 to 10,000 um2 above B1. Against a run
+of the same flow without fixed ports, D1 has 4,600 um2 more of load
+buffers and 3,700 um2 more of fanout buffers, and its group port paths
+grew from 16,000 to 18,600 um.
+
+The SRAMs hold their data inputs 1.03 ns past the clock at the slow corner,
+against 0.34 ns of clock-to-output, so every input carried two delay
+cells. Moving each SRAM's clock pin one level up the tree and delaying each
+bank's write-data tree by a dlygate4sd1_1 changed nothing while hold was
+repaired on placement estimates after the tree (E1 against D1), because
+those estimates padded the inputs twice. With hold repaired on routes only
+(at global routing and in the routed repair) the same step took the SRAM
+inputs from 1,771 to 1,438 cells (E2 against E5). A larger write-data delay
+without the pin step (E3) took more off the SRAM inputs but put 430 more
+cells on the scan paths into the write-data registers, and was dropped.
+The routed repair's slew limit of 1 ns (E5) added 4,500 um2 of buffers
+against 1.5 ns (E4), with 1.17 ns of setup slack at slow in hand by the
+flow's own estimate.
+
+The last trial, F1, combines the kept levers with the spare cells, at
+commit ``b388874``. The corrected RTL assertions of review row V-2, merged
+after it, leave the logic as it was, but synthesis then chose another
+netlist of the same size (32,429 cells, in a slightly different mix of
+cells), so the layout of the sign-off run r25 was built anew from the
+merged commit, and its figures stand in for F1's.
+
+4. Not run
+==========
+
+The trials marked with a dash ran no sign-off check. Their slack comes
+from the flow's own reports only and is not given here. No trial ran the
+project's own clock scripts except B1, whose scripts ran on a layout that a
+later stage rebuilt with other settings and are therefore not reported.

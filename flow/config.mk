@@ -131,8 +131,10 @@ export CTS_CORE_DELAY       = sg13g2_buf_2 sg13g2_buf_16
 export CTS_FABRIC_TAP_DELAY = sg13g2_dlygate4sd3_1
 
 # Delay behind each bank's write-data clock gate, as useful skew for hold
-# at the SRAM inputs
-export CTS_SRAM_WRITE_DELAY = sg13g2_dlygate4sd1_1
+# at the SRAM inputs. None: a dlygate4sd1_1 there made the write-data
+# registers the core tree's latest sinks, 2.84 ns against the insertion
+# limit of 2.7 ns, and put them 0.603 ns after their SRAM's clock.
+export CTS_SRAM_WRITE_DELAY =
 
 # The half-rate and quarter-rate trees' median sinks land this far (ns)
 # ahead of the core tree's, as useful skew for hold at the crossings

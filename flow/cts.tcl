@@ -516,14 +516,17 @@ for {set group 0} {$group < 4} {incr group} {
 
 # Nominal delays at slow with a light load, largest first
 set balance_cells {
-  sg13g2_dlygate4sd3_1 0.60
-  sg13g2_dlygate4sd2_1 0.33
-  sg13g2_dlygate4sd1_1 0.25
-  sg13g2_buf_1         0.10
+  sg13g2_dlygate4sd3_1               0.60
+  sg13g2_dlygate4sd2_1               0.33
+  sg13g2_dlygate4sd1_1               0.25
+  {sg13g2_buf_1 sg13g2_buf_1}        0.20
+  sg13g2_buf_1                       0.10
 }
 set balance_step 0.05
+# The buffer after a root delay cell drives a whole tree level: with it a
+# dlygate4sd1_1 added 0.505 ns at the core root, and a buf_1 0.31 ns.
 set root_buffer sg13g2_buf_16
-set root_buffer_delay 0.10
+set root_buffer_delay 0.25
 
 # The divided trees land CTS_DIVIDED_LEAD ahead of the core tree. Hold
 # across the crossings binds from the core to the divided registers, whose
@@ -587,7 +590,7 @@ for {set round 0} {$round < 12} {incr round} {
     if {[string match g* $tree]} {
       lassign [[[lindex $pins 0] getInst] getLocation] x y
     }
-    set chain [list $master]
+    set chain $master
     if {$root_tree} {
       lappend chain $root_buffer
     }
@@ -637,7 +640,7 @@ foreach inst [instances_matching {^u_bank\d/u_sram/u_cell$}] {
   incr sram_lifted
 }
 set write_delays 0
-foreach gate [instances_matching {^u_bank\d/u_wdata_gate/u_cell$}] {
+foreach gate [expr {$::env(CTS_SRAM_WRITE_DELAY) eq "" ? {} : [instances_matching {^u_bank\d/u_wdata_gate/u_cell$}]}] {
   set net [[$gate findITerm GCLK] getNet]
   set loads {}
   foreach iterm [$net getITerms] {

@@ -131,10 +131,11 @@ export CTS_CORE_DELAY       = sg13g2_buf_2 sg13g2_buf_16
 export CTS_FABRIC_TAP_DELAY = sg13g2_dlygate4sd3_1
 
 # Delay behind each bank's write-data clock gate, as useful skew for hold
-# at the SRAM inputs. None: a dlygate4sd1_1 there made the write-data
-# registers the core tree's latest sinks, 2.84 ns against the insertion
-# limit of 2.7 ns, and put them 0.603 ns after their SRAM's clock.
-export CTS_SRAM_WRITE_DELAY =
+# at the SRAM inputs. A dlygate4sd1_1 there made the write-data registers
+# the core tree's latest sinks, 2.84 ns against the insertion limit of
+# 2.7 ns, and put them 0.603 ns after their SRAM's clock; a buf_1 leaves
+# 0.5 ns of skew and 2.66 ns of insertion (run r24, G1 and J1).
+export CTS_SRAM_WRITE_DELAY = sg13g2_buf_1
 
 # The half-rate and quarter-rate trees' median sinks land this far (ns)
 # ahead of the core tree's, as useful skew for hold at the crossings

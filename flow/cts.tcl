@@ -570,6 +570,15 @@ for {set round 0} {$round < 12} {incr round} {
         break
       }
     }
+
+    # A deficit below the smallest step with the root buffer takes a buf_1
+    # alone, counted at twice its nominal delay for the load it drives: the
+    # half-rate tree was otherwise left 0.35 ns ahead of the core tree.
+    set buffered $root_tree
+    if {$master eq "" && $root_tree && $deficit + 0.03 >= 0.20} {
+      set master sg13g2_buf_1
+      set buffered 0
+    }
     if {$master eq ""} {
       continue
     }
@@ -591,7 +600,7 @@ for {set round 0} {$round < 12} {incr round} {
       lassign [[[lindex $pins 0] getInst] getLocation] x y
     }
     set chain $master
-    if {$root_tree} {
+    if {$buffered} {
       lappend chain $root_buffer
     }
     set end [delay_chain clk_balance_${tree}_$round $root $pins $chain \

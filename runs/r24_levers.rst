@@ -113,7 +113,67 @@ netlist of the same size (32,429 cells, in a slightly different mix of
 cells), so the layout of the sign-off run r25 was built anew from the
 merged commit, and its figures stand in for F1's.
 
-4. Not run
+4. Trials after the first sign-off
+==================================
+
+G1, the layout of F1 rebuilt on the merged commit, passed every check of a
+whole sign-off run but ``record`` (cell area 1,011,245 um2 with the spare
+cells, 4.784 m of wire, 23.20 mW, setup +0.498 ns, hold +0.050 ns), and
+failed two of the project's own scripts: the write-data registers, held
+back behind their delay cells, were the core tree's latest sinks at 2.840
+ns against the insertion limit of 2.7 ns, and stood 0.603 ns after their
+SRAM's clock against the skew limit of 0.6 ns. The core tree itself stood
+0.07 ns later than the step aimed, because its root delay cell, a
+dlygate4sd2_1 with the buffer behind it, added more than its nominal
+delay. The trials below mend both. Each ran the clock scripts
+(``clock_skew.tcl``, ``insertion.tcl`` and, where the row says so,
+``crossing_skew.tcl`` and ``forwarded.tcl``) and the layout report; the
+cell area is without the spare cells, which add 3,338 um2.
+
+=====  ===============================================  ============  =========  =======================================
+trial  change                                           hold cells    cell area  clock scripts and sign-off checks
+                                                        (SRAM)        (um2)
+=====  ===============================================  ============  =========  =======================================
+H1     G1 without the write-data delay                  1,872         1,007,652  skew 0.475, insertion 2.715 (fails)
+                                                        (1,360)
+H2     G1 with a buf_1 as the write-data delay          1,933         1,007,525  skew 0.492, insertion 2.753 (fails)
+                                                        (1,353)
+I1     root buffer counted at 0.25 ns and a step of     2,068         1,012,709  skew 0.473, insertion 2.634, crossing
+       two buf_1, no write-data delay                   (1,548)                  0.575, alignment 0.275, all pass
+I2     I1 with a divided lead of 0.12 ns                1,985         1,013,638  all pass, insertion 2.510
+                                                        (1,523)
+J1     I1, a buf_1 as write-data delay, hold margin     1,827         1,011,390  skew 0.494, insertion 2.660
+       0.03 ns                                          (1,349)
+J2     I1, a buf_1 as write-data delay, routed slew     1,833         1,011,172  skew 0.497, insertion 2.654; setup
+       limit 2.0 ns (dropped)                           (1,283)                  +0.010 ns in sign-off (L2)
+J3     J1 with the slew limit of J2                     1,829         1,010,761  not run
+                                                        (1,349)
+J4     J3 with a hold margin of 0.02 ns                 1,823         1,010,650  not run
+                                                        (1,371)
+K1     J1's delay, the SRAMs' constant inputs sharing   2,043         1,011,058  not run; the tree stage's repair gave
+       tie cells (dropped)                              (1,349)                  the 1,120 pins their own tie cells
+                                                                                 again
+K2     K1 without the write-data delay                  2,160         1,012,497  not run
+                                                        (1,669)
+L1     J1's delay, the tree builder's slew aim 0.22     2,283         1,006,112  skew 0.323, insertion 2.630, alignment
+       ns in place of 0.18 ns                           (1,529)                  pass; crossing 0.797 (fails); setup
+                                                                                 +1.038 ns, hold +0.058 ns, 23.16 mW
+                                                                                 and clock checks pass in sign-off
+=====  ===============================================  ============  =========  =======================================
+
+The trials put the cell area with the spare cells between 1,014,000 and
+1,017,000 um2 wherever the clock scripts pass and the tree builder aims
+its slew at 0.18 ns, about 1,000 to 4,000 um2 over the goal of 1,013,000
+um2. The routed repair's slew limit of 2.0 ns (J2) saved little and left
+only 0.010 ns of setup slack in sign-off, where the block keeps 0.30 ns,
+so it was dropped. Sharing tie cells among the SRAMs' constant inputs
+(K1) failed as the sharing among reset pins had (A2): the tree stage's
+repair gives every tied pin its own tie cell. A lighter tree (L1) took
+5,000 um2 off the buffers of the tree and the repair, but with the step
+sizes of the tree step the half-rate tree was left 0.35 ns ahead of the
+core tree, and the crossing skew came to 0.797 ns.
+
+5. Not run
 ==========
 
 The trials marked with a dash ran no sign-off check. Their slack comes

@@ -494,7 +494,7 @@ worked through and holds.
        the lead takes from it.
      - sign-off ``slack`` (gating, setup and hold items, both modes, slow
        and fast)
-     - holds, to be measured on the first layout
+     - holds: the gating, setup and hold items pass in run r25
    * - P-2
      - ``crossing_skew.tcl`` pairs a divided launch with a core register
        through the register's data pins. The 16 fail bits now reach only
@@ -507,8 +507,9 @@ worked through and holds.
      - ``crossing_skew.tcl`` also takes a path that ends at a clock gate's
        enable as a pair, with the gate's clock pin as the capture, and
        fails when the fail-count pairs are missing.
-     - none yet
-     - open
+     - ``crossing_skew.tcl`` in ``make signoff`` (eight gate pairs a
+       divided clock in run r25)
+     - fixed, passed in run r25
    * - P-3
      - The 61 new gates (44 configuration words, the fill-drop counter and
        16 fail counters) against the sign-off's ``crossings`` and
@@ -527,7 +528,8 @@ worked through and holds.
        floorplan check's scan items on the first layout;
        ``tools/fourstate.sh`` (passed on the RTL and the synthesized
        netlist)
-     - holds
+     - holds; ``crossings``, ``structure`` and the scan flush pass in run
+       r25
    * - P-4
      - The routed repair pads hold to ``HOLD_SLACK_MARGIN``, now 0.05 ns,
        at each corner in both modes on the flow's extraction, while
@@ -545,7 +547,8 @@ worked through and holds.
        ``HOLD_SLACK_MARGIN`` in its check, so that a repair that falls
        short shows in the stage log.
      - sign-off ``slack`` (hold at slow and fast in both modes)
-     - open
+     - hold +0.055 ns at fast and +0.247 ns at slow in run r25; the
+       stage's print of the margin is not added, open
    * - P-5
      - A later power recovery downsizes cells after the trees while it
        keeps about 0.5 ns of setup (``RECOVER_SETUP_MARGIN``). A downsized
@@ -563,7 +566,8 @@ worked through and holds.
      - sign-off ``slack`` (hold at fast, both modes); hold cells by class
        in ``make layout-report``; no test of the step yet, as it does not
        exist
-     - open
+     - closed: power recovery was dropped (run r24, trial C1), so no step
+       runs after hold repair
    * - P-6
      - A spare group's scan flop with its clock tied low is an unclocked
        register to the timer. In a netlist of a few cells, ``check_setup``
@@ -578,8 +582,9 @@ worked through and holds.
        flop is clocked and never pulses. This adds one sink a group to the
        core tree, at about 2 uW a group (224 gates took 0.417 mW in run
        r23).
-     - sign-off ``constrained`` on the first layout with spares; none yet
-     - open
+     - sign-off ``constrained`` (run r25)
+     - closed: ``constrained`` passes with the spare flops' clocks tied
+       low (run r25)
    * - P-7
      - ``scan_swap.tcl`` stops the flow on a clock gate whose test enable
        is not on ``test_se``, ``scan_stitch.tcl`` stitches every
@@ -597,9 +602,9 @@ worked through and holds.
        name, and each is seen to fail on a copy with another flop taken
        off its chain. Stitching the spare flops into the chains would need
        no exception at all.
-     - scan flush in ``make own-checks`` and ``make check-floorplan``, which
-       fail as they stand; ``tests/scan/broken_copies.sh``
-     - open
+     - the scan flush, the stitching and ``make check-floorplan`` leave
+       ``spare_*`` out, and pass in run r25
+     - fixed
    * - P-8
      - Spare cells against the other checks. The ``structure`` items
        ``unread_input`` and ``constant_output`` concern ports, and the
@@ -617,9 +622,9 @@ worked through and holds.
      - Place the spares fixed, or after ``release_regions.tcl``. Run
        ``equiv``, ``rtl`` and ``make equivalence`` on the first layout with
        spares before the grid is settled.
-     - sign-off ``structure``, ``equiv`` and ``rtl``;
-       ``tools/fourstate.sh``; none yet on a layout with spares
-     - open, not settled
+     - sign-off ``structure``, ``equiv`` and ``rtl``, ``make equivalence``
+       and ``tools/fourstate.sh`` on run r25's layout
+     - settled: all pass in run r25
    * - P-9
      - Trial A2 (commit ``2e74c9b``) gave 1,006,792 um2 of cells at
        placement-to-route, 6,208 um2 under the target of 1,013,000 um2,
@@ -636,8 +641,8 @@ worked through and holds.
        and one low tie cell a group. Add a ``[[goal]]`` on
        ``cell_area_um2`` (at most 1,013,000) to the sign-off configuration,
        so that a miss fails.
-     - sign-off figure ``cell_area_um2``; ``goals`` once the goal is added
-     - open
+     - sign-off ``goals`` (``cell_area_um2`` at most 1,013,000)
+     - closed: 1,010,526 um2 with the spare cells in run r25
    * - P-10
      - The tree step now follows each root delay cell with a ``buf_16``
        (0.10 ns nominal), so the smallest root chain, ``buf_1`` and
@@ -656,9 +661,9 @@ worked through and holds.
        when a divided median ends outside ``CTS_DIVIDED_LEAD`` by more than
        0.05 ns. Section 10 of the specification gives the lead and its
        window.
-     - ``crossing_skew.tcl`` in ``make signoff``, both modes at both
-       corners; not yet run on a layout with the change
-     - open
+     - ``crossing_skew.tcl`` in ``make signoff`` (run r25)
+     - closed: the root buffer is counted at 0.25 ns and a buf_1 alone
+       serves below that step; crossing skew 0.381 ns in run r25
    * - P-11
      - The lead comes only from delay added at a root. When a divided
        median plus the lead is later than the core median, the target
@@ -679,7 +684,9 @@ worked through and holds.
        0.10 ns inside its cap.
      - hold cells by class in ``make layout-report``; the tree step's
        printed medians
-     - open
+     - the lead lands at 0.13 ns (half-rate) and 0.15 ns (quarter-rate)
+       at the port registers in run r25, with 2 hold cells on
+       core-to-divided paths; the steps stay coarse, listed
    * - P-12
      - The tree change against the insertion limits and the forwarded-clock
        alignment at the group ports.
@@ -754,8 +761,10 @@ worked through and holds.
      - A lever for wire is needed on those nets, or the target is moved.
        Add a ``[[goal]]`` on ``wire_length_um`` (at most 4,900,000) to the
        sign-off configuration, so that a miss fails.
-     - sign-off figure ``wire_length_um``; no check holds the target yet
-     - open
+     - sign-off ``goals`` (``wire_length_um`` at most 4,900,000)
+     - closed: 4.79 m in run r25; the wire fell with the new netlist and
+       placement (the scheduler's nets 230 mm and the register file's
+       160 mm shorter than in release 1.2), without a lever aimed at it
    * - P-17
      - Release 1.3 reads version 2 in ``ID``, as release 1.2 does, because
        the release proof holds its function equal to release 1.2's, ``ID``
@@ -766,7 +775,8 @@ worked through and holds.
        reads version 2. A revision that software must tell apart needs a
        field of its own, left out of the release proof.
      - ``+test=registers`` (reads version 2)
-     - open
+     - kept: release 1.3 carries release 1.2's function, so ``ID``
+       reads version 2 (Specification, section 16.1)
    * - P-18
      - Mutant 5, a fail counter's saturation compare, survives (28 of 30
        caught). The compare now also closes the counter's gate.
@@ -776,8 +786,9 @@ worked through and holds.
      - None in the bench, as a saturation at the quarter rate takes some
        262,000 core cycles more. ``make release-equivalence`` proves all
        16 compares equal to release 1.2's.
-     - sign-off ``mutants`` (bar met); ``make release-equivalence``
-     - open, listed
+     - ``fail_saturation_tb`` (``signoff/bench.toml``)
+     - fixed for the sign-off's count (29 of 30); at a release only the
+       design's own bench counts (28 of 30), listed
 
 The power target was also checked and found sound. Run r23 expects 3.1 mW
 from the configuration words, 0.9 mW from the fail counters and 0.3 to

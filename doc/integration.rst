@@ -20,7 +20,8 @@ supply, clock, connect and time the macro.
 Each figure names the run that made it. Run r11 built the layout of
 release 1.0, and run r16 that of release 1.1, which places the same netlist
 anew inside the same outline, pins and power grid. The figures of this
-datasheet are those of release 1.1.
+datasheet are those of release 1.1 unless a table names a later run, and
+section 12 gives those of release 1.3 (run r25) where they differ.
 
 1.1 Hand-off files
 ------------------
@@ -121,6 +122,11 @@ static IR drop of the block, VSS      0.75 mV (0.06% of the supply),      r16
                                       estimate
 left to the top, a rail               35.2 mV (2.9% of the supply),       r16
                                       estimate
+power in the workload, release 1.3    23.19 mW, estimate                  r25
+static IR drop of the block, worse    1.28 mV (0.11% of the supply),      r25
+rail, release 1.3                     estimate
+left to the top, a rail, release 1.3  34.7 mV (2.9% of the supply),       r25
+                                      estimate
 ====================================  ==================================  ==========================
 
 The power and IR figures rest on the SRAMs' typical-only power data, so they
@@ -209,6 +215,7 @@ run    slow                    fast                    note
 r04    0.73 to 0.86 ns         0.29 to 0.36 ns         missed, hold cells on outputs
 r11    0.233 to 0.360 ns       0.094 to 0.149 ns       met, worst on ``g2_stim_oe[2]``
 r16    0.243 to 0.275 ns       0.098 to 0.111 ns       met, worst on ``g2_stim[0]``
+r25    0.237 to 0.257 ns       0.096 to 0.104 ns       met, release 1.3
 =====  ======================  ======================  ==============================
 
 The 14 pins of a group lie together on 11 um of the east edge, with
@@ -303,14 +310,15 @@ following lengths.
 chains       flops a chain                       run
 ===========  ==================================  =========
 0 to 7       1,335 or 1,336                      r16
+0 to 7       1,335 or 1,336                      r25, release 1.3
 ===========  ==================================  =========
 
 One load of a 1,335-flop chain at 25 MHz takes 53.4 us. In functional use
 ``test_mode``, ``test_se`` and ``test_si`` are held at 0, and ``test_so``
 follows the last flop of each chain.
 
-From the next base-layer revision on, the block holds 16 groups of spare
-cells for metal-only fixes (Namaka-SDS Specification, section 8.6). Their
+From release 1.3 on, the block holds 16 groups of spare cells for
+metal-only fixes (Namaka-SDS Specification, section 8.6). Their
 flops and clock gates are on no chain, and their inputs are tied and their
 outputs open, so the ports, the chain lengths and the timing models do not
 change with them.
@@ -442,3 +450,36 @@ At commit ``e92de2e``, ``make eco1-views`` rebuilds the GDS, the routed
 netlist and the SPEF of each corner of release 1.2, and ``make
 eco1-handoff`` the files of ``handoff/release-1.2/``. Later commits carry
 release 1.2's RTL in ``rtl/`` and no longer build the ECO.
+
+12. Release 1.3
+===============
+
+Release 1.3 is a base-layer revision of release 1.2 with the same
+function (``ID`` still reads version 2), outline, keep-out, SRAM places,
+power grid and ports (Namaka-SDS Specification, section 16). The top takes
+it with its new Liberty models and GDS alone, and the following holds.
+
+- The LEF of release 1.3 equals release 1.2's in size, pins (names,
+  directions, layers and shapes) and obstructions, which the project's own
+  checks compare. It differs only in the antenna figures of the wires
+  behind the pins, which a new routing gives. The pin table is unchanged.
+- No port, clock input, reset or crossing changed, and the top's
+  constraints by mode are unchanged. The eight scan chains keep their
+  ports and lengths (1,335 or 1,336 flops); their order of flops is new, so
+  scan patterns are generated anew for this revision.
+- The Liberty models are rebuilt from release 1.3's layout and stand in
+  ``handoff/``. The block's clock insertion changed: at slow, the core
+  tree's registers now see 0.134 to 2.666 ns and the group ports'
+  forwarded clocks 2.632 to 2.679 ns, against release 1.1's figures in
+  sections 4.2 and 4.3, which still describe release 1.2. The models
+  agree with the routed block within 11.9 ps.
+- Power in the workload is 23.19 mW against 28.63 mW in release 1.2
+  (estimates, on the SRAMs' typical-only power data), and the block's
+  static IR drop 0.11% (1.28 mV) (estimate), so the top's share of the 3% limit
+  grows.
+- The block holds 16 groups of spare cells (Namaka-SDS Specification,
+  section 8.6): a later metal-only fix of the block changes its GDS, its
+  netlist and perhaps its models, but not its LEF, pins or base layers.
+  The first candidate is the bridge's reset race of design review row E-8.
+
+All figures of this section come from run r25.

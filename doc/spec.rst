@@ -1110,12 +1110,14 @@ clock gate per configuration word           656 configuration bits, the fill-dro
 counter and per fail counter                about 5 uW each, 4.6 mW in all, and load seldom. A
                                             gate stands in for each load enable, so the enable
                                             multiplexers go too.
-buffer after each root delay cell           a delay cell alone at the core root drove the tree's
-                                            first level and added 0.71 ns for 0.25 ns
+buffer after each root delay cell, counted  a delay cell alone at the core root drove the tree's
+at 0.25 ns, and a buf_1 alone below that    first level and added 0.71 ns for 0.25 ns, and with
+step                                        the buffer a dlygate4sd1_1 added 0.505 ns
 divided trees 0.15 ns ahead of the core     hold on the core-to-divided crossing paths, whose
-tree (``CTS_DIVIDED_LEAD``)                 setup has a whole divided period
+tree (``CTS_DIVIDED_LEAD``; 0.13 and 0.15   setup has a whole divided period
+ns at the port registers in run r25)
 SRAM clock pins one level up the tree, and  the SRAMs' hold times (1.03 ns at slow on the data
-a delay cell behind each write-data gate    inputs) padded every input with two or three delay
+a buf_1 behind each write-data gate         inputs) padded every input with two or three delay
                                             cells
 hold repair on routed wires only, with a    sign-off's hold slack came within 5 ps of the margin
 margin of 0.05 ns                           in releases 1.1 and 1.2, and placement estimates

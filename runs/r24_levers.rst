@@ -159,12 +159,24 @@ L1     J1's delay, the tree builder's slew aim 0.22     2,283         1,006,112 
        ns in place of 0.18 ns                           (1,529)                  pass; crossing 0.797 (fails); setup
                                                                                  +1.038 ns, hold +0.058 ns, 23.16 mW
                                                                                  and clock checks pass in sign-off
+M1     J1's delay with the hold margin of 0.05 ns and   1,882         1,007,183  all four clock scripts pass (skew
+       a buf_1 alone at a root below the buffered       (1,348)                  0.497, insertion 2.666, crossing
+       step (N1 with the tree slew aim of 0.18 ns)                               0.381, alignment 0.257); the layout
+                                                                                 of run r25
 =====  ===============================================  ============  =========  =======================================
 
-The trials put the cell area with the spare cells between 1,014,000 and
-1,017,000 um2 wherever the clock scripts pass and the tree builder aims
-its slew at 0.18 ns, about 1,000 to 4,000 um2 over the goal of 1,013,000
-um2. The routed repair's slew limit of 2.0 ns (J2) saved little and left
+N1, L1 with a buf_1 alone at a root below the buffered step, raised the
+half-rate tree only to 0.15 ns ahead and still missed the crossing skew
+(0.608 ns), so the lighter tree was dropped. M1 is the same step with the
+tree builder's slew aim of 0.18 ns: it passes every clock script, and its
+cell area with the spare cells is 1,010,521 um2.
+
+Up to K2, the trials put the cell area with the spare cells between
+1,014,000 and 1,017,000 um2 wherever the clock scripts passed, 1,000 to
+4,000 um2 over the goal of 1,013,000 um2, and M1 came to 1,010,521 um2.
+Layouts that differ only in small steps of the tree spread over some
+5,000 um2 of buffers and hold cells, more than the 2,474 um2 by which the
+release meets the goal, so a later revision may miss it again. The routed repair's slew limit of 2.0 ns (J2) saved little and left
 only 0.010 ns of setup slack in sign-off, where the block keeps 0.30 ns,
 so it was dropped. Sharing tie cells among the SRAMs' constant inputs
 (K1) failed as the sharing among reset pins had (A2): the tree stage's

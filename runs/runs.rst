@@ -37,6 +37,8 @@ r20  6fc6310  ECO sign-off      +0.876    0         +0.104     \-        0      
 r21  e92de2e  release sign-off  +0.876    0         +0.104     \-        0             1,044,487   r21_release.rst
 r22  b2c1a44  extra DRC rules   \-        \-        \-         \-        0             \-          r22_extra_drc.rst
 r23  e92de2e  breakdown         +0.876    0         +0.104     \-        0             1,044,487   r23_breakdown.rst
+r24  various  trial layouts     \-        \-        \-         \-        \-            \-          r24_levers.rst
+r25  d5fec38  sign-off          +0.438    0         +0.055     \-        0             1,010,526   r25_release13.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
@@ -58,3 +60,7 @@ gives the ECO's layout. Run r22 ran the DRC check alone, with the kit's extra
 rules, on release 1.2's layout, and found no marker. Run r23 read release 1.2's layout and the instance power of its release
 run r21 by unit and cell class, as the start of release 1.3, and ran no
 flow.
+Run r24 is a set of trial layouts of release 1.3's levers in working
+copies between commits ``2609938`` and ``d5fec38``, each from the RTL to
+GDS; its record gives each trial's figures. Run r25 is the sign-off of
+release 1.3 with ``--record``.

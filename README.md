@@ -9,17 +9,18 @@ Responses are compared under a mask, and per-pin fail counters are read over
 a 32-bit AHB-Lite slave at 50 MHz. The block is built flat in IHP SG13G2 as
 one level, `namaka_sds`, and handed to the ASIC top as a hard macro.
 
-![Routed layout of namaka_sds, run r16](runs/layout.png)
+![Routed layout of namaka_sds, run r25](runs/layout.png)
 
-The routed block of run r16 (release 1.1), without its wires and grid: two
+The routed block of run r25 (release 1.3), without its wires and grid: two
 columns of four SRAMs in the north with the bank channels between facing
 pairs, the scheduler, registers, fail counters and AHB-Lite bridge in the
 south band, and in the east strip the crossbar beside the channel mouths
 and groups 0 to 3 stacked from the south beside their ports. The keep-out
 (hatched) is at the northeast corner. The fill and request ports lie on
 the west edge, AHB-Lite on the south edge and the group ports on the east
-edge. [runs/units.png](runs/units.png) colours the cells by unit, and
-[runs/density.png](runs/density.png) gives the cell density.
+edge. [runs/units.png](runs/units.png) colours the cells by unit and marks
+the 16 spare cell groups in black, and [runs/density.png](runs/density.png)
+gives the cell density.
 
 ## Releases
 
@@ -27,9 +28,9 @@ Each release is handed to the ASIC top as the files of
 [handoff/](handoff) (abstract LEF, Liberty models of `func` and `shift` at
 slow and fast, the top's constraints by mode), with the GDS, the routed
 netlist and the SPEF of each corner rebuilt by `make views` at the
-release's commit. Release 1.2's files stand in
-[handoff/release-1.2/](handoff/release-1.2), as released. The top's
-integration is described in
+release's commit. [handoff/](handoff) holds release 1.3's files, and
+release 1.2's stand in [handoff/release-1.2/](handoff/release-1.2), as
+released. The top's integration is described in
 [doc/integration.rst](doc/integration.rst).
 
 | release | commit | release run | layout |
@@ -37,198 +38,188 @@ integration is described in
 | 1.0 | `5dcb13b` | r12 (`SIGNOFF_ARGS=--release make signoff` at `d70e67c`, whose design, layout and views `5dcb13b` holds) | groups in the south band and the channels (runs r11 to r14) |
 | 1.1 | `0b62db1` | r18 (`SIGNOFF_ARGS=--release make signoff` at `0b62db1`) | groups in the east strip beside their ports (runs r16 and r18) |
 | 1.2 | `e92de2e` | r21 (`SIGNOFF_ARGS=--release make signoff` at `e92de2e`) | release 1.1's layout with `STATUS.FAIL` added by an ECO (runs r19 to r21) |
+| 1.3 | candidate `d5fec38` (run r25) | r26, to follow at the commit that records r25 | base-layer revision of 1.2: clock gates, lighter hold padding, spare cells (runs r23 to r26) |
 
-The head of `main` now carries release 1.2's function in `rtl/` and
-`tb/` and builds the next base-layer revision from it, so it no longer
-rebuilds the earlier layouts. Each earlier release is rebuilt from its own
-commit in a clean checkout:
+The head of `main` builds release 1.3. Each earlier release is rebuilt
+from its own commit in a clean checkout:
 
 | release | checkout | command | what it rebuilds |
 |---|---|---|---|
 | 1.0 | `git checkout 5dcb13b` | `make views` (`make signoff` for the whole sign-off) | the routed block, GDS, netlist, SPEF and the views of `handoff/` |
 | 1.1 | `git checkout 0b62db1` | `make views` (`make signoff` for the whole sign-off) | the same for release 1.1 |
 | 1.2 | `git checkout e92de2e` | `make eco1-views` (`make signoff` for release 1.1 and then the ECO's sign-off) | release 1.1's layout, then the ECO on it, with its GDS, netlist, SPEF and views |
+| 1.3 | `git checkout d5fec38` | `make views` (`make signoff` for the whole sign-off) | the routed block, GDS, netlist, SPEF and the views of `handoff/` |
 
-The release runs of 1.0 and 1.1 gave **SIGNOFF PASS** with the release
-bars and nothing open, and every own script passed (runs/r12_release.rst,
-runs/r18_release.rst). Release 1.2's release run r21 rebuilt release 1.1
-and then the ECO, and gave **SIGNOFF PASS** with the release bars for
-both configurations, `namaka_sds` and `namaka_sds-eco1`, with nothing open
-and every own script passing on both layouts (runs/r21_release.rst). Its
-figures are those that run r20 recorded for both configurations at
-`6fc6310`, whose design, layouts and views `e92de2e` holds. After
-`5dcb13b` the commits added testbench checks, proofs and the `drc-extra`
-target and then release 1.1's placement; after `0b62db1` they add release
-1.2; after `e92de2e` they add the `eco1-drc-extra` target and change only
-documents and run records.
+The release runs of 1.0, 1.1 and 1.2 gave **SIGNOFF PASS** with the
+release bars and nothing open, and every own script passed
+(runs/r12_release.rst, runs/r18_release.rst, runs/r21_release.rst; release
+1.2's run covered both its configurations, `namaka_sds` for release 1.1's
+layout and `namaka_sds-eco1` for the ECO). Release 1.3's release run, r26, follows in a clean clone at the commit that records run r25.
 
-Release 1.1 is a layout revision of the same netlist: the RTL, the
-constraints, the outline, the pins, the SRAM places and the power grid are
-those of 1.0. Global placement now holds each group to an area of the east
-strip beside its ports, the crossbar to the band between the channel
-mouths and the groups, the bank cells to their own channels and the fill
-unit to the fill strip (runs/r16_group_placement.rst). Its LEF differs from
-1.0's only in the antenna figures of the wires behind the pins, and the
-pin table is unchanged.
+Release 1.1 is a layout revision of release 1.0's netlist: global
+placement holds each group to an area of the east strip beside its ports,
+the crossbar to the band between the channel mouths and the groups, the
+bank cells to their own channels and the fill unit to the fill strip
+(runs/r16_group_placement.rst). Release 1.2 adds `STATUS.FAIL` (bits 15:12,
+a group's bit is 1 while any of its four fail counters is nonzero) and
+reads version 2 in `ID`, as a functional ECO on release 1.1's routed
+database (specification, section 15; runs/r19_eco1.rst). Its patches now
+stand merged into `rtl/` and `tb/`.
 
-Release 1.2 adds `STATUS.FAIL` (bits 15:12, a group's bit is 1 while any
-of its four fail counters is nonzero) and reads version 2 in `ID`, as a
-functional ECO on release 1.1's routed database (specification, section
-15; runs/r19_eco1.rst). At its commit `rtl/` and `tb/` stay as in 1.1,
-and the RTL, model and testbench changes are patches in `eco/` that make
-applies to a copy; on the head they stand merged into `rtl/` and `tb/`.
-The ECO stage copies the
-patched cones of the six changed read-data bits into the routed database
-(628 cells added with 19 buffers, 260 removed, none moved or resized),
-reroutes only the touched nets and their neighbours, and has its own
-sign-off configuration, `signoff/namaka_sds-eco1.toml`, with the same
-limits, a `[frozen]` table against release 1.1's layout and bounds on the
-ECO's size. Its LEF equals release 1.1's, and its new cells are shown in
-[runs/eco1_cells.png](runs/eco1_cells.png).
+Release 1.3 is the next base-layer revision: release 1.2's function
+(`ID` still reads version 2), outline, keep-out, SRAM places, power grid
+and ports, with less power and cell area (specification, section 16). A
+clock gate now stands for the load enable of each configuration word, of
+the fill-drop counter and of each fail counter, which ran free on the core
+clock; the RTL is proved equal to release 1.2's in functional mode by
+`make release-equivalence`. The clock tree step lands the divided trees
+ahead of the core tree at the crossings, moves the SRAMs' clock pins one
+level up the tree and delays each bank's write-data registers by a
+buffer, and hold is repaired on routed wires with a margin of 0.05 ns. The
+ports are placed from release 1.2's abstract, so the LEF equals release
+1.2's in size, pins and obstructions (the antenna figures of the wires
+behind the pins differ), and the pin table is unchanged. The block carries
+16 groups of 15 spare cells for metal-only fixes (specification, section
+8.6), marked in [runs/units.png](runs/units.png). The breakdown of release
+1.2 that chose these levers is runs/r23_breakdown.rst, and the trials are
+runs/r24_levers.rst.
 
 ## Status
 
-Run r20 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
-`6fc6310`, with an empty `HOME`) rebuilt release 1.1 and then the release
-1.2 ECO, and gave **SIGNOFF PASS** for `namaka_sds` (30 checks) and for
-`namaka_sds-eco1` (31 checks, `frozen` and `lock` among them), with
-every own script passing on both layouts, so `make signoff` exits with
-success, and `signoff/pending` is empty. Run r21, the release run
-(`SIGNOFF_ARGS=--release make signoff` in a clean clone at `e92de2e`),
-rebuilt both routed DEFs file for file and gave **SIGNOFF PASS** with the
-release bars for `namaka_sds` (31 checks) and `namaka_sds-eco1` (32
-checks), every own script passing on both layouts. Release 1.1's routed
-DEF in r20 and r21 is the file of runs r16 and r18, and its figures are
-theirs. The figures below come from r20, repeated by r21, unless the
-table names another run.
+Run r25 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
+`d5fec38`, with an empty `HOME`) built release 1.3 from the RTL
+to GDS and gave **SIGNOFF PASS** for `namaka_sds` (30 checks),
+with the release 1.3 goals met and every own script passing, so `make
+signoff` exits with success, and `signoff/pending` is empty
+(runs/r25_release13.rst).
+The release run r26 follows at the commit that records r25. The figures below come from r25 unless the table names
+another run.
 
 Closed:
-- release 1.2 (`STATUS.FAIL`, ID version 2) as an ECO on release 1.1's
-  routed database, signed off with the release bars (run r21): the ECO
-  netlist is proved equal to the patched RTL by the sign-off (`equiv`,
-  `rtl`) and in `make ci`; the `frozen` check holds
-  ports, pin shapes and order, outline, clock tree and every start cell's
-  place, with the 260 removed cells listed; the ECO's goals bound cells
-  added (628 of at most 700), removed (260 of 526), moved and resized (0)
-  and nets rerouted (1,758 of at most 3,974);
-- release 1.2's testbench: eleven runs, which hold every run of release
-  1.1's bench and six new ones (each group failing alone and all together,
-  counters cleared one pin at a time, a mismatch on each core edge around
-  a `STATUS` read and a clear, each reset alone in mid-traffic with a
-  `STATUS` access in the first cycle after it ends, and 32 core resets in
-  scan test), coverage 100% of lines and branches, and 29 of 30 mutants
-  caught (96.7%) with 20 of 20 in control logic. Mutant 7 is caught by the
-  scan-test reset run, which the Interface Specification (section 6.4)
-  now defines;
-- the review of release 1.2 (Namaka-SDS Design Review, rows E-1 to E-8),
-  whose fixes stand in the specifications, the ECO stage and the bench;
-- the groups' place: each group's registers stand in their area of the
-  east strip (1,228 or 1,229 of 1,229 in each), the channels and the rows
-  above the SRAMs hold bank registers alone (with one clock gate fixed
-  there by the tree step, listed below), and the floorplan check fails
-  when a group leaves its area (on release 1.0's placement and on a
-  damaged copy, in `make ci`);
+- release 1.3's goals (specification, section 16.2), bound in the
+  sign-off configuration with their reasons: power 23.19 mW
+  against 27.2 (release 1.2: 28.63, estimates), cell area 1,010,526 um2
+  with the spare cells against 1,013,000 (1,044,487), wire 4.79 m
+  against 4.9 (5.40; the scheduler's nets and the register file's
+  fell with the new netlist and placement, and a placement lever for the
+  scheduler was not needed and not tried) and setup at `func`, slow, +0.438 ns against
+  at least +0.30; hold cells 1,882 against at most 3,000
+  (4,107), bounded by the own checks with the layout report, which fails
+  at a bound of 100;
+- the breakdown of release 1.2 by unit and class that chose the levers
+  (run r23), the trials of each lever with their figures (run r24), and
+  the levers that did not pay and were dropped: shared tie cells (twice),
+  power recovery by downsizing, a larger write-data delay, a slew limit of
+  2.0 ns in the routed repair and a lighter clock tree;
+- clock gates in place of the load enables of the configuration words,
+  the fill-drop counter and the fail counters, proved equal to release
+  1.2's RTL in functional mode by `make release-equivalence` (in `make
+  ci` and `make signoff`), which fails on a copy with two gate enables
+  swapped;
+- the review of release 1.3 (Namaka-SDS Design Review, rows P-1 to P-18),
+  worked by a review that had no part in the change, whose findings stand
+  in the design, the scripts and the records; the fail-count crossing now
+  ends at the counters' gates, and `crossing_skew.tcl` pairs those gates
+  too;
+- spare cells: 16 groups of 15 cells (two NAND2, two NOR2, two inverters, a
+  MUX2, an AND-OR, a buffer of drive 4, a scan flop with reset and a clock
+  gate, with their tie cells), 240 cells and 3,338 um2, on a 400 um grid
+  over the south band (8), the crossbar band (4) and each group area (1),
+  inputs tied, outputs open, clocks tied low, on no scan chain; the
+  floorplan check counts them by area and fails on a copy without group
+  2's spares. They are fixed after global placement and before
+  legalization, not before global placement as planned, because fixed
+  before it they shifted the placement so that legalization dropped
+  scheduler registers into a bank channel;
+- the RTL assertions of review row V-2, which misfired across a
+  scan-test reset pulse without a clock edge, corrected; `scan_reset_tb`
+  stops `clk_core` at each core edge of the quarter-rate cycle with
+  half-rate reads in flight and pulses `rst_core_n` in scan test, at both
+  slice depths;
+- the testbench: the locked bench's eleven runs at both slice depths, the
+  scan-test reset bench and `fail_saturation_tb`, which counts every fail
+  counter into saturation and catches mutant 5; coverage 100% of lines
+  and branches, and 29 of 30 mutants caught with 20 of 20 in
+  control logic;
 - slack, load, slew and fanout limits, port buffers, clock trees, DRC,
   LVS, antennas, IR drop, equivalence, crossings, gate simulation,
   coverage and mutants in the sign-off command, in both modes at both
   corners;
-- hold cells: 4,107 (41,500 um2, 4.0% of the cell area) against 7,218 in
-  release 1.0, of which those on core-to-divided loads fell from 4,857 to
-  1,875;
-- the bridge's reset race (Namaka-SDS Design Review, row V-1): a write
-  taken in the few `hclk` cycles after a core reset begins is answered
-  ERROR and no longer performed; `+test=reset_access` passes and its sweep
-  runs inside `+test=core_reset`;
-- clock trees that hold their balance when the netlist changes: the tree
-  step measures each tree after the build and holds back the early ones
-  at their roots (runs/r10_tree_balance.rst);
-- mutants of release 1.1, with its frozen bench: 28 of 30 caught (93.3%,
-  bar 85%) and 20 of 20 in control logic. Mutant 29, which reloads the request address while the port is
-  idle, is caught by `+test=fill_order` since the Interface Specification
-  states that the idle port holds the last request. Mutants 7 and 10 are
-  proved equivalent in functional mode by the project's own proofs
-  (`make formal`, below);
-- the project's own scripts: group outputs against their forwarded clocks,
-  insertion delay, skew within each clock, core-to-divided skew with its
-  list of exceptions (none between these clocks), the scan flush of all
-  eight chains of the routed netlist, the four-state check of the RTL and
-  of the routed netlist, the floorplan and scan targets (27 of 27), and the
-  view check (18 of 18), each seen to fail on a damaged copy or, for the
-  clock scripts, on the layout of r11 with a tightened limit
-  (`TIMING_LIMIT`);
-- the kit's extra DRC rules on release 1.1's layout (run r17,
-  `make drc-extra`, 274 minutes): all 862 rules, the main deck and the
-  six extra parts, gave no marker, the two long parts after 174 and 265
-  minutes (runs/r17_extra_drc.rst), and on release 1.2's layout (run r22,
-  `make eco1-drc-extra`, 261 minutes), with no marker either, the long
-  parts after 179 and 254 minutes (runs/r22_extra_drc.rst). The sign-off
-  runs leave these rules out, as the configuration does above 10,000
-  cells;
-- hand-off views in [handoff/](handoff) and, for release 1.2, in
-  [handoff/release-1.2/](handoff/release-1.2), within 7.3 and 7.4 ps of
-  the routed blocks' own timing and held equal to the rebuilt ones by the sign-off's
-  `rebuilt` check, and the integration notes for the ASIC top in
-  [doc/integration.rst](doc/integration.rst).
+- the project's own scripts on release 1.3's layout: group outputs against
+  their forwarded clocks, insertion delay, skew within each clock,
+  core-to-divided skew with its list of exceptions (none between these
+  clocks), the scan flush of all eight chains, the four-state check of the
+  RTL and of the routed netlist, the floorplan and scan targets, the view
+  check, the hold cell bound and the abstract against release 1.2's
+  (size, pins and obstructions equal), each seen to fail on a damaged copy
+  or a tightened bound;
+- hand-off views of release 1.3 in [handoff/](handoff), held equal to the
+  rebuilt ones by the sign-off's `rebuilt` check, and the integration notes
+  for the ASIC top in [doc/integration.rst](doc/integration.rst)
+  (section 12: power, Liberty, spare cells).
 
 Open:
-- The kit's extra DRC rules were never finished on release 1.0's layout:
-  in run r15 two of their six parts had not ended after 180 minutes.
-- Mutant 10 survives in both configurations' counts, and mutant 7 in
-  release 1.1's, whose bench is frozen. Mutant 10 takes the reset from the
-  fill unit's input address, which only a reset valid bit qualifies and
-  which reloads at every clock edge, so no port tells it apart; the
-  project's proofs (tests/formal) show the fill unit equal to it in
-  functional mode. Mutant 7 is caught by release 1.2's scan-test reset
-  run.
-- Several RTL assertions of the frozen RTL misfire after a scan-test reset
-  pulse without a clock edge, as they compare values across it (design
-  review row V-2). `+test=scan_reset` therefore stops the clock only where
-  they hold, and half-rate lane reads are never in flight at its pulses.
+- The kit's extra DRC rules have not been run to their end on release
+  1.3's layout: `make drc-extra` takes over four hours on this block, and
+  a run on r25's layout had not ended when these records were written. They were clean on releases 1.1 and 1.2 (runs
+  r17 and r22) and were never finished on release 1.0's layout (run r15).
+- Mutant 10 survives, and at a release, where only the design's own bench
+  counts, mutant 5 does too (28 of 30, bar 85%), since the fail counters
+  reach saturation only in `fail_saturation_tb`. Mutant 10 takes the reset
+  from the fill unit's input address, which only a reset valid bit
+  qualifies, so no port tells it apart; the project's proofs
+  (tests/formal) show the fill unit equal to it in functional mode.
 - A transfer whose request rises at the `hclk` edge at which `hresetn` is
   sampled low may be lost (design review row E-8). The Interface
-  Specification (section 6.3) now says so, and no test places a request on
-  that edge.
-- The floorplan check on a routed layout lists apart one scheduler clock
-  gate that release 1.1's tree step fixed at the east end of a bank
-  channel (`u_sched/g_copy[3].u_copy_gate`), where its sinks are.
-- The total wire length grew by 16% (4.60 to 5.35 m in the sign-off's
-  count), on the scheduler's nets to the groups, registers and bridge and
-  inside the crossbar's band. No target limits it, and the power fell
-  (runs/r16_group_placement.rst, section 6).
+  Specification (section 6.3) says so, no test places a request on that
+  edge, and it is the candidate for the first metal-only fix on this
+  revision.
+- The tree step's root steps are coarse (review rows P-10 and P-11): the
+  half-rate tree lands 0.13 ns and the quarter-rate tree
+  0.15 ns ahead of the core tree in the step's estimate,
+  where 0.15 ns was aimed at.
+- The spare cells, once a metal-only fix uses one, fail the floorplan
+  check's contents item and the spare check, which must then list the
+  used cell.
+- Hold at fast is +0.055 ns, the margin that the repair keeps, and
+  no more.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-figures of release 1.2 (run r20, repeated by the release run r21) and release 1.1 (run r16, whose layout
-r20 rebuilt file for file), with those of runs r11 to r14 (release 1.0)
-beside them.
+figures of release 1.3 (run r25), release 1.2 (run r20,
+repeated by the release run r21) and release 1.1 (run r16).
 
-| target | limit | release 1.2 (r20) | release 1.1 (r16) | release 1.0 (r11 to r14) | source |
+| target | limit | release 1.3 (r25) | release 1.2 (r20) | release 1.1 (r16) | source |
 |---|---|---|---|---|---|
-| setup, slow corner, both modes | slack >= 0 | +0.876 ns | +0.872 ns | +0.937 ns | sign-off |
-| hold, slow and fast, both modes | slack >= 0 | +0.104 ns | +0.106 ns | +0.073 ns | sign-off |
-| core insertion delay | <= 2.7 ns | 2.436 ns (slow) | 2.433 ns (slow) | 2.561 ns | own script |
-| divided insertion delay from the core root | <= 3.2 ns | half 2.280, quarter 2.344 ns (slow) | half 2.280, quarter 2.343 ns (slow) | 2.687, 2.749 ns | own script |
-| skew within each clock | <= 0.6 ns | 0.288 ns (core, slow) | 0.288 ns (core, slow) | 0.263 ns (quarter) | own script |
-| core to divided skew over crossing registers | <= 0.6 ns | 0.289 ns (core to half, `shift`, slow) | 0.280 ns (core to half, `shift`, slow) | 0.413 ns | own script |
-| group outputs against `gN_sclk` | <= 0.5 ns | 0.275 ns (slow) | 0.275 ns (slow) | 0.360 ns | own script |
-| group registers in their areas | >= 90% a group | 99.9 to 100% | 99.9 to 100% | 0% | floorplan check |
-| timing models against the routed block | 25 ps or 2% | within 7.4 ps | within 7.3 ps | within 6 ps | own script |
-| static IR drop per rail | <= 3% | 0.06% (0.75 mV), estimate | 0.06% (0.75 mV), estimate | 0.16% (1.95 mV) | sign-off |
+| setup, slow corner, both modes | slack >= 0 | +0.438 ns | +0.876 ns | +0.872 ns | sign-off |
+| hold, slow and fast, both modes | slack >= 0 | +0.055 ns | +0.104 ns | +0.106 ns | sign-off |
+| core insertion delay | <= 2.7 ns | 2.666 ns (slow) | 2.436 ns (slow) | 2.433 ns (slow) | own script |
+| divided insertion delay from the core root | <= 3.2 ns | half 2.428, quarter 2.372 ns (slow) | half 2.280, quarter 2.344 ns (slow) | half 2.280, quarter 2.343 ns (slow) | own script |
+| skew within each clock | <= 0.6 ns | 0.497 ns (core, write data to SRAM, slow) | 0.288 ns (core, slow) | 0.288 ns (core, slow) | own script |
+| core to divided skew over crossing registers | <= 0.6 ns | 0.381 ns (core to quarter, `shift`, slow) | 0.289 ns (core to half, `shift`, slow) | 0.280 ns (core to half, `shift`, slow) | own script |
+| group outputs against `gN_sclk` | <= 0.5 ns | 0.257 ns (slow) | 0.275 ns (slow) | 0.275 ns (slow) | own script |
+| group registers in their areas | >= 90% a group | 100% | 99.9 to 100% | 99.9 to 100% | floorplan check |
+| timing models against the routed block | 25 ps or 2% | within 11.9 ps | within 7.4 ps | within 7.3 ps | own script |
+| static IR drop per rail | <= 3% | 0.11% (1.28 mV), estimate | 0.06% (0.75 mV), estimate | 0.06% (0.75 mV), estimate | sign-off |
 | drain rate, all groups shifting | >= 375 per 1000 cycles | 375 | 375 | 375 | bench `test=workload` |
 | fill rate | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | bench `test=workload` |
-| size | about 31,000 cells | 34,377 synthesized (patched RTL) | 34,268 synthesized (`SLICE_DEPTH` 2) | same netlist | sign-off |
-| starting utilization | 52% | 52.43% placed (release 1.1's placement) | 52.43% placed | 52.16% | floorplan check |
+| size | about 31,000 cells | 32,429 synthesized | 34,377 synthesized | 34,268 synthesized | sign-off |
 | die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | same | same | sign-off |
-| DRC, LVS, router markers | none | clean, pass, 0; extra DRC rules clean (r22) | clean, pass, 0; extra DRC rules clean (r17) | clean, pass, 0 | sign-off |
+| DRC, LVS, router markers | none | clean, pass, 0 | clean, pass, 0; extra DRC rules clean (r22) | clean, pass, 0; extra DRC rules clean (r17) | sign-off |
 
-The IR figure and the power behind it (28.63 mW in release 1.2, 28.61
-mW in release 1.1, 29.45 mW in 1.0) use the SRAMs' typical-only power
-model, so they are estimates. Release 1.2 has 1,044,487 um2 of cells
-against release 1.1's 1,041,368 um2 and 5.40 m of wire against 5.35 m in
-the sign-off's count. Release 1.1 carries 4,107 hold cells against 7,218
-in 1.0 and 1,041,368 um2 of cells against 1,068,887 um2, and its wire is
-16% longer (runs/r16_group_placement.rst, section 6).
+The following table gives release 1.3's recovery goals against release
+1.2. Power and IR use the SRAMs' typical-only power model, so they are
+estimates.
+
+| figure | release 1.2 (r20) | goal | release 1.3 (r25) | source |
+|---|---|---|---|---|
+| power, `func` workload | 28.63 mW | at most 27.2 mW | 23.19 mW | sign-off `power` |
+| of which clock, sequential, combinational, SRAMs | 7.38, 18.02, 2.46, 0.77 mW | | 6.60, 13.45, 2.37, 0.77 mW | sign-off `power` |
+| cell area, spare cells included | 1,044,487 um2 | at most 1,013,000 um2 | 1,010,526 um2 | sign-off `placement` |
+| wire length | 5,403,738 um | at most 4,900,000 um | 4,785,906 um | sign-off `routing` |
+| hold cells | 4,107 | at most 3,000 | 1,882 | layout report |
+| setup slack, `func`, slow | +0.876 ns | at least +0.30 ns | +0.438 ns | sign-off `slack` |
 
 ## Building and testing
 
@@ -237,25 +228,27 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs `signoff run signoff/namaka_sds.toml --only lock,design,bench`
-(with coverage and mutants), synthesis, the layout flow through global
+(with coverage and mutants, which run the extra benches of
+`signoff/bench.toml` too), synthesis, the layout flow through global
 placement, the sign-off command's early check on the placed design, an
 equivalence proof of the placed netlist against the RTL, the floorplan and
-scan target check and its run on a copy with group 2 moved out of its
-area, which must fail, and the proofs of the lost-reset mutants. It took
-12 minutes in a clean clone at `bc15566`, before the merge of release 1.2
-into `rtl/` and `tb/`.
+scan target check and its runs on a copy with group 2 moved out of its
+area and on a copy without group 2's spare cells, which must fail, the
+proofs of the lost-reset mutants, and `make release-equivalence`, which
+proves the synthesized netlist equal to release 1.2's RTL in functional
+mode and must fail on a copy with two gate enables swapped. It took 12 minutes in a clean clone at `d5fec38`.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
-whole sign-off and the project's own scripts; with
-`SIGNOFF_ARGS=--record` in the environment it also renews
-`runs/signoff.csv`. `make formal` runs
-the proofs of the lost-reset mutants, which `make ci` and `make signoff`
-include, and `make drc-extra` runs the kit's extra DRC rules on the routed
-block, which takes several hours.
-`make handoff` rebuilds the files of
-`handoff/` and the pin table, `make check-views` compares the views,
-`make layout-report` gives each unit's place, the tile densities, the hold
-cells by path class and the wire length of the routed block, and
-`make pictures` draws the pictures in `runs/`.
+whole sign-off and the project's own scripts, the damaged floorplan
+copies, the proofs and the release proof; with `SIGNOFF_ARGS=--record` in
+the environment it also renews `runs/signoff.csv`. `make drc-extra` runs
+the kit's extra DRC rules on the routed block, which takes over four
+hours. `make handoff` rebuilds the files of `handoff/` and the pin table,
+`make check-views` compares the views, `make layout-report` gives each
+unit's place, the tile densities, the hold cells by path class, the spare
+cells by area and the wire length of the routed block, and `make pictures`
+draws the pictures in `runs/`. `scripts/power_breakdown.py` gives power,
+area and wire by unit and cell class from the sign-off's instance power
+table (runs/r23_breakdown.rst).
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. Synthesis, the layout tool, the simulator
@@ -270,8 +263,8 @@ runs on OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `namaka_sds` |
-| `tb/` | reference model and self-checking testbench |
-| `tests/` | four-state reset check, scan shift harnesses, proofs of the lost-reset mutants, the damaged placement for the floorplan check, and the broken-copy checks |
+| `tb/` | reference model, self-checking testbench, scan-test reset and fail saturation benches |
+| `tests/` | four-state reset check, scan shift harnesses, proofs of the lost-reset mutants, the damaged placements for the floorplan check, the broken-copy checks, and release 1.2's RTL for the release proof (`tests/cases/release-1.2`) |
 | `handoff/` | hand-off views for the ASIC top, generated by `make handoff` |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | layout settings and hooks: floorplan, pins, macros, power grid, scan, clock tree |

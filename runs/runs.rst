@@ -39,6 +39,8 @@ r22  b2c1a44  extra DRC rules   \-        \-        \-         \-        0      
 r23  e92de2e  breakdown         +0.876    0         +0.104     \-        0             1,044,487   r23_breakdown.rst
 r24  various  trial layouts     \-        \-        \-         \-        \-            \-          r24_levers.rst
 r25  d5fec38  sign-off          +0.438    0         +0.055     \-        0             1,010,526   r25_release13.rst
+r26  bfcca2e  release sign-off  +0.438    0         +0.055     \-        0             1,010,526   r26_release.rst
+r27  d5fec38  extra DRC rules   \-        \-        \-         \-        2 parts open  \-          r27_extra_drc.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
@@ -63,4 +65,7 @@ flow.
 Run r24 is a set of trial layouts of release 1.3's levers in working
 copies between commits ``2609938`` and ``d5fec38``, each from the RTL to
 GDS; its record gives each trial's figures. Run r25 is the sign-off of
-release 1.3 with ``--record``.
+release 1.3 with ``--record``. Run r26 is the release run of version 1.3, which rebuilt
+r25's layout file for file. Run r27 ran the DRC check alone with the kit's
+extra rules on the same layout; two of its six parts had not ended when
+the work landed.

@@ -38,7 +38,7 @@ released. The top's integration is described in
 | 1.0 | `5dcb13b` | r12 (`SIGNOFF_ARGS=--release make signoff` at `d70e67c`, whose design, layout and views `5dcb13b` holds) | groups in the south band and the channels (runs r11 to r14) |
 | 1.1 | `0b62db1` | r18 (`SIGNOFF_ARGS=--release make signoff` at `0b62db1`) | groups in the east strip beside their ports (runs r16 and r18) |
 | 1.2 | `e92de2e` | r21 (`SIGNOFF_ARGS=--release make signoff` at `e92de2e`) | release 1.1's layout with `STATUS.FAIL` added by an ECO (runs r19 to r21) |
-| 1.3 | candidate `d5fec38` (run r25) | r26, to follow at the commit that records r25 | base-layer revision of 1.2: clock gates, lighter hold padding, spare cells (runs r23 to r26) |
+| 1.3 | `bfcca2e` | r26 (`SIGNOFF_ARGS=--release make signoff` at `bfcca2e`, whose design, layout and views are those of r25 at `d5fec38`) | base-layer revision of 1.2: clock gates, lighter hold padding, spare cells (runs r23 to r27) |
 
 The head of `main` builds release 1.3. Each earlier release is rebuilt
 from its own commit in a clean checkout:
@@ -48,13 +48,18 @@ from its own commit in a clean checkout:
 | 1.0 | `git checkout 5dcb13b` | `make views` (`make signoff` for the whole sign-off) | the routed block, GDS, netlist, SPEF and the views of `handoff/` |
 | 1.1 | `git checkout 0b62db1` | `make views` (`make signoff` for the whole sign-off) | the same for release 1.1 |
 | 1.2 | `git checkout e92de2e` | `make eco1-views` (`make signoff` for release 1.1 and then the ECO's sign-off) | release 1.1's layout, then the ECO on it, with its GDS, netlist, SPEF and views |
-| 1.3 | `git checkout d5fec38` | `make views` (`make signoff` for the whole sign-off) | the routed block, GDS, netlist, SPEF and the views of `handoff/` |
+| 1.3 | `git checkout bfcca2e` | `make views` (`make signoff` for the whole sign-off) | the routed block, GDS, netlist, SPEF and the views of `handoff/` |
 
 The release runs of 1.0, 1.1 and 1.2 gave **SIGNOFF PASS** with the
 release bars and nothing open, and every own script passed
 (runs/r12_release.rst, runs/r18_release.rst, runs/r21_release.rst; release
 1.2's run covered both its configurations, `namaka_sds` for release 1.1's
-layout and `namaka_sds-eco1` for the ECO). Release 1.3's release run, r26, follows in a clean clone at the commit that records run r25.
+layout and `namaka_sds-eco1` for the ECO). Release 1.3's release run r26 (`SIGNOFF_ARGS=--release make signoff` in
+a clean clone at `bfcca2e`) rebuilt r25's routed DEF file for file and
+gave **SIGNOFF PASS** with the release bars (31 checks, `record` among
+them) and nothing open, and every own script and proof passed
+(runs/r26_release.rst). After `bfcca2e` the commits change only documents
+and run records.
 
 Release 1.1 is a layout revision of release 1.0's netlist: global
 placement holds each group to an area of the east strip beside its ports,
@@ -92,7 +97,9 @@ to GDS and gave **SIGNOFF PASS** for `namaka_sds` (30 checks),
 with the release 1.3 goals met and every own script passing, so `make
 signoff` exits with success, and `signoff/pending` is empty
 (runs/r25_release13.rst).
-The release run r26 follows at the commit that records r25. The figures below come from r25 unless the table names
+Run r26, the release run at `bfcca2e`, rebuilt the same routed DEF and
+gave **SIGNOFF PASS** with the release bars (31 checks) and every own
+script passing. The figures below come from r25 unless the table names
 another run.
 
 Closed:
@@ -161,7 +168,10 @@ Closed:
 Open:
 - The kit's extra DRC rules have not been run to their end on release
   1.3's layout: `make drc-extra` takes over four hours on this block, and
-  a run on r25's layout had not ended when these records were written. They were clean on releases 1.1 and 1.2 (runs
+  on r25's layout (run r27, runs/r27_extra_drc.rst) the main deck and parts
+  1, 2, 3 and 5 ended with no marker, while parts 0 and 4, which took 179
+  and 254 minutes on release 1.2's layout, had not ended when this work
+  landed. They were clean on releases 1.1 and 1.2 (runs
   r17 and r22) and were never finished on release 1.0's layout (run r15).
 - Mutant 10 survives, and at a release, where only the design's own bench
   counts, mutant 5 does too (28 of 30, bar 85%), since the fail counters

@@ -109,8 +109,8 @@ Closed:
   with the spare cells against 1,013,000 (1,044,487), wire 4.79 m
   against 4.9 (5.40; the scheduler's nets and the register file's
   fell with the new netlist and placement, and a placement lever for the
-  scheduler was not needed and not tried) and setup at `func`, slow, +0.438 ns against
-  at least +0.30; hold cells 1,882 against at most 3,000
+  scheduler was not needed and not tried) and setup at `func`, slow,
+  +0.438 ns against at least +0.30; hold cells 1,882 against at most 3,000
   (4,107), bounded by the own checks with the layout report, which fails
   at a bound of 100;
 - the breakdown of release 1.2 by unit and class that chose the levers
@@ -158,8 +158,8 @@ Closed:
   clocks), the scan flush of all eight chains, the four-state check of the
   RTL and of the routed netlist, the floorplan and scan targets, the view
   check, the hold cell bound and the abstract against release 1.2's
-  (size, pins and obstructions equal), each seen to fail on a damaged copy
-  or a tightened bound;
+  (size, pins and obstructions equal), each seen to fail on a damaged copy,
+  a tightened bound or a failing trial layout;
 - hand-off views of release 1.3 in [handoff/](handoff), held equal to the
   rebuilt ones by the sign-off's `rebuilt` check, and the integration notes
   for the ASIC top in [doc/integration.rst](doc/integration.rst)
@@ -184,10 +184,15 @@ Open:
   Specification (section 6.3) says so, no test places a request on that
   edge, and it is the candidate for the first metal-only fix on this
   revision.
-- The tree step's root steps are coarse (review rows P-10 and P-11): the
-  half-rate tree lands 0.13 ns and the quarter-rate tree
-  0.15 ns ahead of the core tree in the step's estimate,
-  where 0.15 ns was aimed at.
+- The tree step's root steps are coarse (review rows P-10 and P-11): its
+  estimate put the half-rate tree 0.02 ns and the quarter-rate tree 0.12
+  ns ahead of the core tree, where 0.15 ns was aimed at (the sign-off
+  measures 0.13 and 0.15 ns at the port registers), and layouts that
+  differ only in such steps spread over some 5,000 um2 of buffers and
+  hold cells, more than the 2,474 um2 by which the area goal is met.
+- `crossing_skew.tcl` fails when no divided register drives a core clock
+  gate's enable, but no damaged copy has tried that branch; the script's
+  skew limits failed on trial layouts of run r24 (G1, L1 and N1).
 - The spare cells, once a metal-only fix uses one, fail the floorplan
   check's contents item and the spare check, which must then list the
   used cell.

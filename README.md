@@ -251,7 +251,8 @@ scan target check and its runs on a copy with group 2 moved out of its
 area and on a copy without group 2's spare cells, which must fail, the
 proofs of the lost-reset mutants, and `make release-equivalence`, which
 proves the synthesized netlist equal to release 1.2's RTL in functional
-mode and must fail on a copy with two gate enables swapped. It took 12 minutes in a clean clone at `d5fec38`.
+mode and must fail on a copy with two gate enables swapped. It took 12
+minutes in a clean clone at `d5fec38` and 10 at `c26feb6`.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off and the project's own scripts, the damaged floorplan
 copies, the proofs and the release proof; with `SIGNOFF_ARGS=--record` in

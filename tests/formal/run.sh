@@ -53,7 +53,12 @@ run() {
   local unit=${1%:*} task=${1#*:}
   (
     cd tests/formal
-    timeout $TIME_LIMIT sby -f --prefix "$RUNS/$unit" $unit.sby $task >"$RUNS/${unit}_$task.log" 2>&1
+    # -d gives each task a folder and status database of its own: with
+    # --prefix, sby keeps one database for all tasks of a file and -f
+    # removes it, so a proof and a failing input of the same file, run side
+    # by side, could remove it under each other (the proof then wrote no
+    # status, which counts as a failure)
+    timeout $TIME_LIMIT sby -f -d "$RUNS/${unit}_$task" $unit.sby $task >"$RUNS/${unit}_$task.log" 2>&1
   )
 }
 

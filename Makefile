@@ -237,7 +237,9 @@ signoff:
 
 # The project's own checks of one routed layout: clock and crossing skew,
 # insertion, forwarded clocks, scan flush, four-state runs, views, and the
-# floorplan and scan targets
+# floorplan and scan targets. crossing_skew.tcl also runs on a copy whose
+# clock gates have their enables cut, on which it must fail (func, slow,
+# parasitics from placement).
 CHECK_DEF       ?= $(FINAL_DEF)
 CHECK_NETLIST   ?= $(FINAL_NETLIST)
 CHECK_VIEWS     ?= $(VIEWS_DIR)
@@ -252,6 +254,16 @@ own-checks:
 	  TIMING_DESIGN=$(CHECK_DEF) TIMING_SPEF=$(CHECK_VIEWS)/spef \
 	    openroad -no_init -no_splash -exit scripts/timing/$$script.tcl || status=1; \
 	done; \
+	python3 tests/timing/cut_gate_enables.py $(CHECK_DEF) $(BUILD)/gate_enables_cut.def || status=1; \
+	if TIMING_DESIGN=$(BUILD)/gate_enables_cut.def TIMING_MODES=func TIMING_CORNERS=slow \
+	    openroad -no_init -no_splash -exit scripts/timing/crossing_skew.tcl >$(BUILD)/gate_enables_cut.log 2>&1; then \
+	  echo "crossing_skew.tcl passed a copy with the clock gates' enables cut"; \
+	  status=1; \
+	elif ! grep '^FAIL no half register drives the enable' $(BUILD)/gate_enables_cut.log; then \
+	  echo "crossing_skew.tcl failed the copy with the clock gates' enables cut for another reason:"; \
+	  grep '^FAIL' $(BUILD)/gate_enables_cut.log || tail -n 20 $(BUILD)/gate_enables_cut.log; \
+	  status=1; \
+	fi; \
 	python3 scripts/scan/run_flush.py $(CHECK_NETLIST) || status=1; \
 	tests/scan/broken_copies.sh $(CHECK_NETLIST) || status=1; \
 	DESIGN_JSON=$(CHECK_DESIGN) tools/fourstate.sh --netlist $(CHECK_NETLIST) || status=1; \

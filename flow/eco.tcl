@@ -106,6 +106,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # Checks
 # --------------------------------------------------------------------------
 
+# Hold of each mode against the margin that the repair keeps. Only negative
+# hold stops the stage, since sign-off extracts afresh with its own rules,
+# so a repair that falls short of its margin shows here in the stage log.
+foreach corner $::env(CORNERS) {
+  foreach mode {func shift} {
+    set hold [expr {[sta::worst_slack_scene [sta::find_scene ${mode}_$corner] min] * 1e9}]
+    puts [format "Hold, %s at %s: %.3f ns, repair margin %.3f ns%s" $mode $corner $hold \
+      $::env(HOLD_SLACK_MARGIN) [expr {$hold < $::env(HOLD_SLACK_MARGIN) ? ", short of the margin" : ""}]]
+  }
+}
+
 set failures {}
 if {[worst_ns max] < 0 || [worst_ns min] < 0} {
   lappend failures [format "timing not met: setup %.3f ns, hold %.3f ns" [worst_ns max] [worst_ns min]]

@@ -508,8 +508,10 @@ worked through and holds.
        enable as a pair, with the gate's clock pin as the capture, and
        fails when the fail-count pairs are missing.
      - ``crossing_skew.tcl`` in ``make signoff`` (eight gate pairs a
-       divided clock in run r25)
-     - fixed, passed in run r25
+       divided clock in run r25), and from ``6f40bae`` on its run on a copy
+       with the gates' enables cut, which must fail
+     - fixed, passed in run r25; the missing-pairs branch failed the cut
+       copy in run r29
    * - P-3
      - The 61 new gates (44 configuration words, the fill-drop counter and
        16 fail counters) against the sign-off's ``crossings`` and
@@ -548,7 +550,9 @@ worked through and holds.
        short shows in the stage log.
      - sign-off ``slack`` (hold at slow and fast in both modes)
      - hold +0.055 ns at fast and +0.247 ns at slow in run r25; the
-       stage's print of the margin is not added, open
+       stage prints each mode's hold against the margin from ``3a8fb1c``
+       on (run r29: +0.073 ns at fast in both modes against 0.050 ns),
+       closed
    * - P-5
      - A later power recovery downsizes cells after the trees while it
        keeps about 0.5 ns of setup (``RECOVER_SETUP_MARGIN``). A downsized

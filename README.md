@@ -58,8 +58,12 @@ layout and `namaka_sds-eco1` for the ECO). Release 1.3's release run r26 (`SIGNO
 a clean clone at `bfcca2e`) rebuilt r25's routed DEF file for file and
 gave **SIGNOFF PASS** with the release bars (31 checks, `record` among
 them) and nothing open, and every own script and proof passed
-(runs/r26_release.rst). After `bfcca2e` the commits change only documents
-and run records.
+(runs/r26_release.rst). After `bfcca2e` the commits change documents, run
+records and the project's own checks: each proof task in a folder of its
+own, a damaged copy for `crossing_skew.tcl`, and a print of each mode's
+hold in the ECO stage. Run r29 (`make signoff` at `3a8fb1c`) rebuilt
+r25's routed DEF file for file with them and passed
+(runs/r29_signoff.rst).
 
 Release 1.1 is a layout revision of release 1.0's netlist: global
 placement holds each group to an area of the east strip beside its ports,
@@ -99,8 +103,10 @@ signoff` exits with success, and `signoff/pending` is empty
 (runs/r25_release13.rst).
 Run r26, the release run at `bfcca2e`, rebuilt the same routed DEF and
 gave **SIGNOFF PASS** with the release bars (31 checks) and every own
-script passing. The figures below come from r25 unless the table names
-another run.
+script passing. Run r29 (`make signoff` in a clean clone at `3a8fb1c`)
+rebuilt the same routed DEF after the release and gave **SIGNOFF PASS**
+(30 checks) with every own script, damaged copy and proof passing. The
+figures below come from r25 unless the table names another run.
 
 Closed:
 - release 1.3's goals (specification, section 16.2), bound in the
@@ -127,7 +133,9 @@ Closed:
   worked by a review that had no part in the change, whose findings stand
   in the design, the scripts and the records; the fail-count crossing now
   ends at the counters' gates, and `crossing_skew.tcl` pairs those gates
-  too;
+  too, and fails on a copy with the gates' enables cut (run r29); the ECO
+  stage prints each mode's hold against its repair margin (row P-4, run
+  r29);
 - spare cells: 16 groups of 15 cells (two NAND2, two NOR2, two inverters, a
   MUX2, an AND-OR, a buffer of drive 4, a scan flop with reset and a clock
   gate, with their tie cells), 240 cells and 3,338 um2, on a 400 um grid
@@ -190,9 +198,6 @@ Open:
   measures 0.13 and 0.15 ns at the port registers), and layouts that
   differ only in such steps spread over some 5,000 um2 of buffers and
   hold cells, more than the 2,474 um2 by which the area goal is met.
-- `crossing_skew.tcl` fails when no divided register drives a core clock
-  gate's enable, but no damaged copy has tried that branch; the script's
-  skew limits failed on trial layouts of run r24 (G1, L1 and N1).
 - The spare cells, once a metal-only fix uses one, fail the floorplan
   check's contents item and the spare check, which must then list the
   used cell.
@@ -252,7 +257,10 @@ area and on a copy without group 2's spare cells, which must fail, the
 proofs of the lost-reset mutants, and `make release-equivalence`, which
 proves the synthesized netlist equal to release 1.2's RTL in functional
 mode and must fail on a copy with two gate enables swapped. It took 12
-minutes in a clean clone at `d5fec38` and 10 at `c26feb6`.
+minutes in a clean clone at `d5fec38`, 10 at `c26feb6` and 10 at
+`3b84784`. At `ec3789b` it failed once: two proof tasks of one file,
+run side by side, shared the prover's status database, and one stopped
+without a verdict; from `3b84784` on each task has its own.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off and the project's own scripts, the damaged floorplan
 copies, the proofs and the release proof; with `SIGNOFF_ARGS=--record` in

@@ -40,3 +40,6 @@ no verdict. The release 1.3 layout is therefore open
 against these two parts of the kit's extra rules. The sign-off runs r25
 and r26 leave the extra rules out, as the configuration does above 10,000
 cells, and their own DRC check is clean.
+
+Run r28 ran the check again on the same layout, to its end, and found no
+marker in any part (runs/r28_extra_drc.rst).

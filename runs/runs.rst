@@ -41,6 +41,7 @@ r24  various  trial layouts     \-        \-        \-         \-        \-     
 r25  d5fec38  sign-off          +0.438    0         +0.055     \-        0             1,010,526   r25_release13.rst
 r26  bfcca2e  release sign-off  +0.438    0         +0.055     \-        0             1,010,526   r26_release.rst
 r27  d5fec38  extra DRC rules   \-        \-        \-         \-        2 parts open  \-          r27_extra_drc.rst
+r28  3b84784  extra DRC rules   \-        \-        \-         \-        0             \-          r28_extra_drc.rst
 r29  3a8fb1c  sign-off          +0.438    0         +0.055     \-        0             1,010,526   r29_signoff.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
@@ -69,7 +70,8 @@ GDS; its record gives each trial's figures. Run r25 is the sign-off of
 release 1.3 with ``--record``. Run r26 is the release run of version 1.3, which rebuilt
 r25's layout file for file. Run r27 ran the DRC check alone with the kit's
 extra rules on the same layout; two of its six parts had not ended when
-the work landed. Run r29
+the work landed. Run r28 ran it again on the same layout, in a clean
+clone at ``3b84784``, to its end, and found no marker. Run r29
 is a sign-off of the same layout after the release, with the proofs'
 runner, a damaged copy for ``crossing_skew.tcl`` and the ECO stage's hold
 print changed; it rebuilt r25's layout file for file.

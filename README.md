@@ -38,7 +38,7 @@ released. The top's integration is described in
 | 1.0 | `5dcb13b` | r12 (`SIGNOFF_ARGS=--release make signoff` at `d70e67c`, whose design, layout and views `5dcb13b` holds) | groups in the south band and the channels (runs r11 to r14) |
 | 1.1 | `0b62db1` | r18 (`SIGNOFF_ARGS=--release make signoff` at `0b62db1`) | groups in the east strip beside their ports (runs r16 and r18) |
 | 1.2 | `e92de2e` | r21 (`SIGNOFF_ARGS=--release make signoff` at `e92de2e`) | release 1.1's layout with `STATUS.FAIL` added by an ECO (runs r19 to r21) |
-| 1.3 | `bfcca2e` | r26 (`SIGNOFF_ARGS=--release make signoff` at `bfcca2e`, whose design, layout and views are those of r25 at `d5fec38`) | base-layer revision of 1.2: clock gates, lighter hold padding, spare cells (runs r23 to r27) |
+| 1.3 | `bfcca2e` | r26 (`SIGNOFF_ARGS=--release make signoff` at `bfcca2e`, whose design, layout and views are those of r25 at `d5fec38`) | base-layer revision of 1.2: clock gates, lighter hold padding, spare cells (runs r23 to r29) |
 
 The head of `main` builds release 1.3. Each earlier release is rebuilt
 from its own commit in a clean checkout:
@@ -171,16 +171,17 @@ Closed:
 - hand-off views of release 1.3 in [handoff/](handoff), held equal to the
   rebuilt ones by the sign-off's `rebuilt` check, and the integration notes
   for the ASIC top in [doc/integration.rst](doc/integration.rst)
-  (section 12: power, Liberty, spare cells).
+  (section 12: power, Liberty, spare cells);
+- the kit's extra DRC rules on release 1.3's layout: `make drc-extra` in a
+  clean clone at `3b84784` (run r28, runs/r28_extra_drc.rst) ran the main
+  deck and all six parts to their end, 178 minutes, with no marker, on the
+  routed DEF of r25 and r26 (run r27 had been stopped with parts 0 and 4
+  unfinished).
 
 Open:
-- The kit's extra DRC rules have not been run to their end on release
-  1.3's layout: `make drc-extra` takes over four hours on this block, and
-  on r25's layout (run r27, runs/r27_extra_drc.rst) the main deck and parts
-  1, 2, 3 and 5 ended with no marker, while parts 0 and 4, which took 179
-  and 254 minutes on release 1.2's layout, had not ended when this work
-  landed. They were clean on releases 1.1 and 1.2 (runs
-  r17 and r22) and were never finished on release 1.0's layout (run r15).
+- The kit's extra DRC rules were never run to their end on release 1.0's
+  layout (run r15: parts 0 and 4 not ended). They are clean on releases
+  1.1, 1.2 and 1.3 (runs r17, r22 and r28).
 - Mutant 10 survives, and at a release, where only the design's own bench
   counts, mutant 5 does too (28 of 30, bar 85%), since the fail counters
   reach saturation only in `fail_saturation_tb`. Mutant 10 takes the reset
@@ -226,7 +227,7 @@ repeated by the release run r21) and release 1.1 (run r16).
 | fill rate | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | bench `test=workload` |
 | size | about 31,000 cells | 32,429 synthesized | 34,377 synthesized | 34,268 synthesized | sign-off |
 | die | <= 4,276,500 um2 | 2,525.28 x 1,693.44 um (4,276,410 um2) | same | same | sign-off |
-| DRC, LVS, router markers | none | clean, pass, 0 | clean, pass, 0; extra DRC rules clean (r22) | clean, pass, 0; extra DRC rules clean (r17) | sign-off |
+| DRC, LVS, router markers | none | clean, pass, 0; extra DRC rules clean (r28) | clean, pass, 0; extra DRC rules clean (r22) | clean, pass, 0; extra DRC rules clean (r17) | sign-off |
 
 The following table gives release 1.3's recovery goals against release
 1.2. Power and IR use the SRAMs' typical-only power model, so they are
@@ -265,8 +266,8 @@ without a verdict; from `3b84784` on each task has its own.
 whole sign-off and the project's own scripts, the damaged floorplan
 copies, the proofs and the release proof; with `SIGNOFF_ARGS=--record` in
 the environment it also renews `runs/signoff.csv`. `make drc-extra` runs
-the kit's extra DRC rules on the routed block, which takes over four
-hours. `make handoff` rebuilds the files of `handoff/` and the pin table,
+the kit's extra DRC rules on the routed block, which took three to four
+and a half hours (runs r22 and r28). `make handoff` rebuilds the files of `handoff/` and the pin table,
 `make check-views` compares the views, `make layout-report` gives each
 unit's place, the tile densities, the hold cells by path class, the spare
 cells by area and the wire length of the routed block, and `make pictures`

@@ -110,7 +110,9 @@ EQ_CLOCKS   := clk_core hclk
 EQ_BUDGET_S := 1800
 
 RELEASE_EQ_DIR       := $(BUILD)/flow/release_equivalence
-RELEASE_RTL_DIR      := tests/cases/release-1.2
+RELEASE_CASE_DIR     := tests/cases/release-1.2
+RELEASE_PATCH        := $(RELEASE_CASE_DIR)/lane_refusal.patch
+RELEASE_RTL_DIR      := $(BUILD)/flow/release_rtl
 RELEASE_RTL_FILES    := $(addprefix $(RELEASE_RTL_DIR)/,$(filter-out rtl/sds_regs_word.sv,$(RTL_FILES)))
 RELEASE_RTL_INCLUDES := $(RELEASE_RTL_DIR)/rtl
 
@@ -327,12 +329,17 @@ equivalence: place
 	  $(PLACE_NETLIST) $(RTL_FILES) $(RTL_INCLUDES) $(SYNTH_DIR)/stages tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-equivalence
 
-# Release 1.2's RTL against this revision's synthesized netlist in
-# functional mode, and the same proof on a damaged copy, which must fail
+# Release 1.2's RTL with the read-lane change of release 1.4 against this
+# revision's synthesized netlist in functional mode, and the same proof on
+# a damaged copy, which must fail
 .PHONY: release-equivalence
 release-equivalence: synth
+	rm -rf $(RELEASE_RTL_DIR)
+	mkdir -p $(RELEASE_RTL_DIR)
+	cp -r $(RELEASE_CASE_DIR)/rtl $(RELEASE_RTL_DIR)/
+	patch -s -p1 -d $(RELEASE_RTL_DIR) <$(RELEASE_PATCH)
 	flow/stage.sh $(STAMPS)/release_equivalence.hash -o $(RELEASE_EQ_DIR)/report.json \
-	  $(SYNTH_NETLIST) $(RELEASE_RTL_DIR) scripts/swap_gate_enables.py tools/tools.mk $(STAGE_SETTINGS) \
+	  $(SYNTH_NETLIST) $(RELEASE_CASE_DIR) scripts/swap_gate_enables.py tools/tools.mk $(STAGE_SETTINGS) \
 	  -- $(MAKE) --no-print-directory run-release-equivalence
 	$(MAKE) --no-print-directory run-release-equivalence RELEASE_EQ_DAMAGE=1 \
 	  RELEASE_EQ_DIR=$(RELEASE_EQ_DIR)_damaged

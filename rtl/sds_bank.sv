@@ -106,8 +106,27 @@ module sds_bank
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Scan shift opens every clock gate, so the core state is arbitrary from
+  // the first shift edge to the next core reset, and these checks are off
+  // from then. The counters drive nothing and are removed by synthesis.
+  int unsigned shift_edges          = 0;
+  int unsigned shift_edges_at_reset = 0;
+  logic        scan_shifted;
+
+  always @(posedge clk_core) begin
+    if (test_se && core_rst_n) begin
+      shift_edges <= shift_edges + 1;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    shift_edges_at_reset <= shift_edges;
+  end
+
+  assign scan_shifted = test_se || (shift_edges != shift_edges_at_reset);
+
   a_write_read_apart : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
     !(write_enable && grant_tag.valid)
   );
 

@@ -92,17 +92,36 @@ module sds_pin_stim
 
   assign reset_since_edge = (resets_asserted != resets_at_edge);
 
+  // Scan shift opens every clock gate, so the core state is arbitrary from
+  // the first shift edge to the next core reset, and these checks are off
+  // from then. The counters drive nothing and are removed by synthesis.
+  int unsigned shift_edges          = 0;
+  int unsigned shift_edges_at_reset = 0;
+  logic        scan_shifted;
+
+  always @(posedge clk_core) begin
+    if (test_se && core_rst_n) begin
+      shift_edges <= shift_edges + 1;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    shift_edges_at_reset <= shift_edges;
+  end
+
+  assign scan_shifted = test_se || (shift_edges != shift_edges_at_reset);
+
   // Phase rule. The checks name the module-level arrays, because one
   // simulator keeps a single history for a sampled-value function on
   // same-named variables of different generate blocks.
   for (genvar e = 0; e < HOLD_ENTRIES; e++) begin : g_hold_checks
     a_hold_data : assert property (
-      @(posedge clk_core) disable iff (!core_rst_n)
+      @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
       phase |=> reset_since_edge || $stable(hold_data[e])
     );
 
     a_hold_toggle : assert property (
-      @(posedge clk_core) disable iff (!core_rst_n)
+      @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
       phase |=> reset_since_edge || $stable(hold_toggle[e])
     );
   end

@@ -560,14 +560,19 @@ module sds_sched
   // Lane requests
   // --------------------------------------------------------------------------
 
-  // Each lane holds one read request (pin, slot, bank) until a bank grants
-  // it, so a read that loses its bank retries the same bank. The next
-  // request is chosen round robin among the lane's other pins.
+  // Each lane holds one read request (pin, slot, bank). A request that is
+  // refused in its window, because its bank is being written or goes to a
+  // lower lane, gives way to the lane's next pin with a slice to read;
+  // otherwise a bank written many cycles in a row would hold back the
+  // lane's other pins. The next request is chosen round robin among the
+  // lane's other pins.
   logic [NUM_LANES-1:0][1:0]           lane_last_q;
   logic [NUM_LANES-1:0]                lane_pick_valid;
   logic [NUM_LANES-1:0][1:0]           lane_pick;
   logic [NUM_LANES-1:0][SLOT_BITS-1:0] lane_pick_slot;
   logic [NUM_LANES-1:0][BANK_BITS-1:0] lane_pick_bank;
+  logic [NUM_LANES-1:0]                lane_window;
+  logic [NUM_LANES-1:0]                lane_refused;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
@@ -608,7 +613,7 @@ module sds_sched
       lane_last_q  <= '0;
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
-        if (!lane_valid_q[l] || lane_granted[l]) begin
+        if (!lane_valid_q[l] || lane_granted[l] || (lane_refused[l] && lane_pick_valid[l])) begin
           lane_valid_q[l] <= lane_pick_valid[l];
           if (lane_pick_valid[l]) begin
             lane_pin_q[l]  <= lane_pick[l];
@@ -627,7 +632,7 @@ module sds_sched
 
   // The fill word now in the fill input register writes its bank in the
   // same cycle as a read granted now would, so that bank is closed: writes
-  // have priority and the losing lane retries next cycle.
+  // have priority and the losing lane tries its next pin.
   //
   // Among lanes that want one bank, half-rate lanes (0 to 3) win over
   // quarter-rate lanes (4 to 7), because at equal buffer state a half-rate
@@ -638,8 +643,9 @@ module sds_sched
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
+      lane_window[l]  = (l < HALF_LANES) ? half_window : quarter_window;
       lane_request[l] = lane_valid_q[l]
-                      & ((l < HALF_LANES) ? half_window : quarter_window)
+                      & lane_window[l]
                       & ~(write_next & (write_next_bank == lane_bank_q[l]));
     end
     for (int l = 0; l < NUM_LANES; l++) begin
@@ -649,6 +655,7 @@ module sds_sched
           lane_granted[l] = 1'b0;
         end
       end
+      lane_refused[l] = lane_valid_q[l] & lane_window[l] & ~lane_granted[l];
     end
   end
 
@@ -705,57 +712,76 @@ module sds_sched
 
   assign reset_since_edge = (resets_asserted != resets_at_edge);
 
+  // Scan shift opens every clock gate, so the core state is arbitrary from
+  // the first shift edge to the next core reset, and these checks are off
+  // from then. The counters drive nothing and are removed by synthesis.
+  int unsigned shift_edges          = 0;
+  int unsigned shift_edges_at_reset = 0;
+  logic        scan_shifted;
+
+  always @(posedge clk_core) begin
+    if (test_se && core_rst_n) begin
+      shift_edges <= shift_edges + 1;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    shift_edges_at_reset <= shift_edges;
+  end
+
+  assign scan_shifted = test_se || (shift_edges != shift_edges_at_reset);
+
   a_cycle_half : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
     half_phase == ~cycle_q[0]
   );
 
   a_cycle_quarter : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
     quarter_phase == (cycle_q == 2'd0)
   );
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_phase_rule
     if (g < HALF_GROUPS) begin : g_half
       a_run_toggle : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         half_phase |=> reset_since_edge || $stable(run_toggle[g])
       );
       a_run_shift_len : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         half_phase |=> reset_since_edge || $stable(run_shift_len[g])
       );
       a_run_loads : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         half_phase |=> reset_since_edge || $stable(run_loads[g])
       );
       a_run_capture : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         half_phase |=> reset_since_edge || $stable(run_capture[g])
       );
       a_run_chain_len : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         half_phase |=> reset_since_edge || $stable(run_chain_len[g])
       );
     end else begin : g_quarter
       a_run_toggle : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         quarter_phase |=> reset_since_edge || $stable(run_toggle[g])
       );
       a_run_shift_len : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         quarter_phase |=> reset_since_edge || $stable(run_shift_len[g])
       );
       a_run_loads : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         quarter_phase |=> reset_since_edge || $stable(run_loads[g])
       );
       a_run_capture : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         quarter_phase |=> reset_since_edge || $stable(run_capture[g])
       );
       a_run_chain_len : assert property (
-        @(posedge clk_core) disable iff (!core_rst_n)
+        @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
         quarter_phase |=> reset_since_edge || $stable(run_chain_len[g])
       );
     end
@@ -763,17 +789,17 @@ module sds_sched
 
   for (genvar p = 0; p < NUM_PINS; p++) begin : g_pin_checks
     a_held_bound : assert property (
-      @(posedge clk_core) disable iff (!core_rst_n)
+      @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
       held_q[p] <= 2'(HOLD_ENTRIES)
     );
     a_request_bound : assert property (
-      @(posedge clk_core) disable iff (!core_rst_n)
+      @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
       (request_ahead[p] + SLOT_BITS'(held_q[p])) <= SLOT_BITS'(REQUEST_LIMIT)
     );
   end
 
   a_request_stable : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || scan_shifted)
     req_valid_q && !req_ready
       |=> reset_since_edge || (req_valid_q && $stable(req_pin_q) && $stable(req_addr))
   );

@@ -66,7 +66,7 @@ port                   dir    width   clock        function
 =====================  =====  ======  ===========  ==================================================
 ``clk_core``           in     1       (clock)      core clock, 117.5 MHz; 25 MHz in scan shift
 ``rst_core_n``         in     1       async        core reset, active low
-``hclk``               in     1       (clock)      AHB-Lite clock, 50 MHz, asynchronous to the core
+``hclk``               in     1       (clock)      AHB-Lite clock, asynchronous to the core (section 6.1)
 ``hresetn``            in     1       hclk         AHB-Lite reset, active low, synchronous to ``hclk``
 ``fill_valid``         in     1       core         fill word offered
 ``fill_ready``         out    1       core         fill word accepted in this cycle
@@ -117,8 +117,10 @@ the port does not toggle while idle. For each pin the slots are
 requested in ring order. The order of requests of different pins is free.
 
 A pin is requested only while it belongs to a running group and needs more
-slices in the current run, and while fewer than 128 of its slots are
-requested and not yet consumed. Each run requests exactly
+slices in the current run, and while fewer than 128 - ``SLICE_DEPTH`` of its
+slots are requested and not yet read from their bank. With nothing filled a
+pin therefore has 126 (``SLICE_DEPTH`` 2) or 125 (``SLICE_DEPTH`` 3) requests
+outstanding. Each run requests exactly
 ``ceil(min(CHAIN_LEN, SHIFT_LEN) x LOADS / 32)`` slices for each pin
 (section 5), and none for a pin with ``CHAIN_LEN`` 0.
 
@@ -130,16 +132,17 @@ the same address. A word is taken on a rising ``clk_core`` edge with
 ``fill_valid`` and ``fill_ready`` both high. ``fill_ready`` is high in every
 cycle outside core reset, so the port takes one word every cycle.
 
-For each pin, the controller returns fill words in request order. Words of
-different pins may interleave freely. A fill word whose address is the
+For each pin, the controller returns fill words in request order. A word
+may be taken from the edge that takes its request on. Words of different
+pins may interleave freely. A fill word whose address is the
 oldest requested and not yet filled slot of its pin is written to its bank.
 Any other fill word (an address that was never requested, a repeat, or one
 out of order) is accepted and dropped, and ``FILL_DROPS`` counts it. A
 dropped word changes nothing else.
 
 A fill word and a bank read that meet on one bank in one cycle are both
-served: the write goes first and the read is retried in the next cycle. A
-read never returns a slot before its fill word has been written.
+served: the write goes first and the read is made in a later cycle. A read
+never returns a slot before its fill word has been written.
 
 3.3 Requests across a core reset
 --------------------------------
@@ -160,6 +163,12 @@ controller for that reason.
 Writing 1 to ``CTRL.START[g]`` starts a run of group ``g``. The group then
 copies its configuration registers, so a later write to them takes effect
 at the next run. A start of a busy group is ignored.
+
+After a start the scheduler counts the slices of each of the group's eight
+pins in turn, in at least 34 core cycles a pin, and requests a pin once its
+count is known. It counts for one group at a time, the lowest waiting group
+first, so with four groups started together the last group's first request
+comes about 1,100 core cycles after the start.
 
 A run is ``LOADS`` loads. A load is ``SHIFT_LEN`` shift cycles followed by
 ``CAPTURE`` capture cycles. A cycle is one period of the group clock, from
@@ -202,9 +211,10 @@ one.
 4.3 Waiting for data
 --------------------
 
-A group shifts only when every pin that uses a stream bit in the coming
-cycle has that bit buffered. At a run's start the group is in wait cycles
-until every active pin holds its first slice. When a later shift cycle
+A group waits only at a run's start and before a shift cycle in which a
+pin needs a stream bit that has not arrived, never before a capture cycle.
+At a run's start the group is in wait cycles until every active pin holds
+its first slice. When a later shift cycle
 would need a slice that has not arrived (an underrun), the group holds in
 wait cycles: the forwarded clock, shift counters and compare of all its
 pins stop together, and ``STATUS.UNDERRUN[g]`` is set. The group continues
@@ -214,8 +224,10 @@ repeated. ``STATUS.WAITING[g]`` shows a group in wait cycles.
 4.4 End of a run
 ----------------
 
-After the last capture cycle of the last load the group goes idle and
-``STATUS.BUSY[g]`` falls. With ``SHIFT_LEN`` 0 or ``LOADS`` 0 a start does
+After the last capture cycle of the last load the group goes idle.
+``STATUS.BUSY[g]`` falls once the group is idle and the counts of its eight
+pins (section 4.1) are done, so a short run can end before ``BUSY`` falls,
+and a start in that time is ignored. With ``SHIFT_LEN`` 0 or ``LOADS`` 0 a start does
 nothing.
 
 4.5 Throughput
@@ -262,7 +274,8 @@ address               name        access  function
 Every register resets to 0 with the core reset, except ID. A write to a
 register and a count into it in the same core cycle: the write wins.
 Writing 1 to a ``STATUS.UNDERRUN`` bit in the cycle in which it is set
-again leaves it set.
+again leaves it set. A start leaves ``STATUS.UNDERRUN`` as it is. The bit is
+cleared only by writing 1 to it or by a core reset.
 
 ``STATUS.FAIL[g]`` is 1 while any ``FAIL_COUNT`` of group ``g``'s scan-out
 pins (``j`` = 4g to 4g+3) is nonzero. It has no storage of its own, so
@@ -285,6 +298,11 @@ core cycle leave the counter at 0, as every write does against a count.
 Two transfers never meet in one core cycle, because the bridge carries one
 transfer at a time.
 
+``STATUS.BUSY``, ``WAITING`` and ``UNDERRUN`` follow the group's cycles
+within two group clock periods, as a mismatch reaches ``FAIL``. A
+``STATUS`` read issued after a ``CTRL.START`` write has completed shows
+``BUSY`` unless the start was ignored or does nothing.
+
 Release 1.1 software that compares a whole ``STATUS`` word must mask bits
 15:12 in release 1.2.
 
@@ -296,8 +314,12 @@ acknowledge handshake. The bridge answers ERROR, and does nothing, to every
 access while the core side is not ready. The core side is not ready from
 the assertion of ``rst_core_n`` until it has seen the fabric's request level
 low, no earlier than 12 core cycles after its own reset has been released.
-A transfer is then completed with OKAY a few cycles later. The 12 cycles
-(102 ns) cover the three ``hclk`` edges (60 ns) in which the fabric side can
+An access is judged at its address phase. One whose address phase comes
+before the core side is ready is answered ERROR, even if the core side
+becomes ready during it. Every access whose address phase comes 16 core
+cycles and three ``hclk`` cycles or more after ``rst_core_n`` rises is
+answered OKAY. The 12 cycles (102 ns) cover the three ``hclk`` edges (60 to
+102 ns over the allowed ``hclk`` periods) in which the fabric side can
 still take an access as ready after a core reset has begun. Such an access
 is answered ERROR and dropped before the core side can arm.
 
@@ -315,7 +337,7 @@ clock             source             period     serves
 ``core_clk``      ``clk_core``       8.51 ns    banks, fill, requests, holding registers, counters, registers
 ``half_clk``      divider, core/2    17.02 ns   groups 0 and 1
 ``quarter_clk``   divider, core/4    34.04 ns   groups 2 and 3
-``fabric_clk``    ``hclk``           20 ns      AHB-Lite slave
+``fabric_clk``    ``hclk``           20-34 ns   AHB-Lite slave
 ``gN_sclk``       group clock gate   group's    DUT scan clock
 ================  =================  =========  ===========================================
 
@@ -349,11 +371,9 @@ the core side is not yet ready (section 5.3).
 ``hresetn`` clears the bridge's fabric side at an ``hclk`` edge, as
 AHB-Lite requires, and the slave samples the first address phase after the
 reset. Streaming, counters and registers are unaffected, ``STATUS.FAIL``
-included. A transfer whose request reached the core side before the
-``hclk`` edge at which ``hresetn`` is sampled low completes there. One
-whose request rises at that same edge may be lost, because the reset
-clears the request register asynchronously.
-An address phase in the first ``hclk`` cycle after ``hresetn`` is released
+included. A write under way when ``hresetn`` is asserted takes effect once
+or not at all, and has settled before the first access after the reset
+completes. An address phase in the first ``hclk`` cycle after ``hresetn`` is released
 is taken, and a ``STATUS`` read there returns the current ``FAIL``.
 
 6.4 Scan test
@@ -374,7 +394,13 @@ core reset (section 6.2), except that ``fill_ready`` follows
 ``rst_core_n``. The pulse ends every
 bank read in flight: once ``clk_core`` runs again, in test mode with
 ``test_se`` 0, no bank delivers a slice that was read before the pulse,
-and every pin buffer is empty. The block then behaves as after a
-functional core reset. In particular, with ``test_mode`` returned to 0
-while ``clk_core`` is stopped, a run that is configured and started over
-the bus streams exactly as one after a functional core reset.
+and every pin buffer is empty.
+
+In test mode only scan shift, capture and the scan-test reset are
+specified. Streaming, fail counting and register access are free there,
+because the group trees run at the core rate while the phase signals keep
+dividing. Once any of them has been used, or the chains have shifted, a
+core reset (the scan-test pulse or a functional one) must come before
+functional use. With ``test_mode`` returned to 0 while ``clk_core`` is
+stopped after such a reset, a run that is configured and started over the
+bus streams exactly as one after a functional core reset.

@@ -70,9 +70,14 @@ cycle. The read goes to the bank in the next cycle instead.
 2.3 Read pipeline
 -----------------
 
-The scheduler grants reads earliest deadline first, so half-rate pins are
-served ahead of quarter-rate pins at a coincidence. A granted read reaches
-the holding register of its pin in six core cycles, as follows.
+Each lane offers one read at a time, taking its four pins in round-robin
+order. The scheduler grants reads earliest deadline first, so half-rate
+pins are served ahead of quarter-rate pins at a coincidence. A fill write
+takes its bank ahead of any read. A read refused because its bank is
+written or granted to another lane gives way to the lane's next pin with a
+slice to read, so a bank that is written for many cycles in a row holds
+back only the pins whose next slice lies in it. A granted read reaches the
+holding register of its pin in six core cycles, as follows.
 
 =====  ==============================================  ====================
 cycle  stage                                           place
@@ -113,8 +118,8 @@ crossing. A scan-in pin shifts stimulus and drive enable into its two output
 registers. A scan-out pin shifts expected data and mask, and compares them
 with its response input register.
 
-A group shifts only when each pin that uses a stream bit in the coming cycle
-has that bit buffered (Interface Specification, section 4.3). In wait cycles
+A group waits for data as the Interface Specification, section 4.3,
+states. In wait cycles
 the forwarded-clock gate, the shift counters and the compare of all pins of
 the group stop together, and each pin's stream continues across loads as the
 Interface Specification, section 1.3, requires.
@@ -257,8 +262,9 @@ Specification, section 6, states from the ports' side.
      - synchronous to ``hclk``, clears the fabric side of the bridge directly,
        with recovery and removal timed
      - The fabric side is cleared and samples the first address phase after
-       the reset. Streaming, counters and registers run on. A transfer that
-       was in flight to the core side completes there.
+       the reset. Streaming, counters and registers run on. A write in
+       flight takes effect once or not at all (Interface Specification,
+       section 6.3).
 
 The divided domains are reset by the synchronized core reset. The core side
 of the bridge accepts a request only after it has seen the fabric's request
@@ -1113,9 +1119,9 @@ counter and per fail counter                about 5 uW each, 4.6 mW in all, and 
 buffer after each root delay cell, counted  a delay cell alone at the core root drove the tree's
 at 0.25 ns, and a buf_1 alone below that    first level and added 0.71 ns for 0.25 ns, and with
 step                                        the buffer a dlygate4sd1_1 added 0.505 ns
-divided trees 0.15 ns ahead of the core     hold on the core-to-divided crossing paths, whose
-tree (``CTS_DIVIDED_LEAD``; 0.13 and 0.15   setup has a whole divided period
-ns at the port registers in run r25)
+divided trees 0.15 ns ahead of the core     hold on the core-to-divided crossing paths, which
+tree (``CTS_DIVIDED_LEAD``; 0.13 and 0.15   are short, so their one core cycle of setup
+ns at the port registers in run r25)        (section 4.3) pays for the lead
 SRAM clock pins one level up the tree, and  the SRAMs' hold times (1.03 ns at slow on the data
 a buf_1 behind each write-data gate         inputs) padded every input with two or three delay
                                             cells

@@ -529,9 +529,10 @@ set root_buffer sg13g2_buf_16
 set root_buffer_delay 0.25
 
 # The divided trees land CTS_DIVIDED_LEAD ahead of the core tree. Hold
-# across the crossings binds from the core to the divided registers, whose
-# setup has a whole divided period, so the lead takes hold cells off these
-# paths and spends part of the crossing skew limit of 0.6 ns.
+# across the crossings binds from the core to the divided registers. Those
+# paths are short and are timed in one core cycle, so setup pays for the
+# lead, which takes hold cells off them and spends part of the crossing
+# skew limit of 0.6 ns.
 set divided_lead [expr {[info exists ::env(CTS_DIVIDED_LEAD)] ? $::env(CTS_DIVIDED_LEAD) : 0.0}]
 
 # The core tree is held back at most until its latest sink arrives at

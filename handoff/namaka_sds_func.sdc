@@ -43,7 +43,7 @@ set sds $sds_instance
 # The timing model of mode func holds no arc from clk_core to g0_sclk,
 # g1_sclk, g2_sclk, g3_sclk, so these clocks come out without the macro's
 # insertion. The top adds it as source latency at each corner, from the
-# Namaka-SDS Integration Notes, section 5.
+# Namaka-SDS Integration Notes, section 4.3.
 
 create_generated_clock -name g0_sclk -source [get_pins $sds/clk_core] -master_clock $sds_core_clock -divide_by 2 [get_pins $sds/g0_sclk]
 create_generated_clock -name g1_sclk -source [get_pins $sds/clk_core] -master_clock $sds_core_clock -divide_by 2 [get_pins $sds/g1_sclk]

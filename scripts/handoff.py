@@ -416,7 +416,7 @@ def top_sdc(constraints, mode, source_name, clock_arcs):
             out += wrap(f"The timing model of mode {mode} holds no arc from clk_core to "
                         f"{', '.join(unmodelled)}, so these clocks come out without the macro's insertion. "
                         "The top adds it as source latency at each corner, from the Namaka-SDS Integration "
-                        "Notes, section 5.")
+                        "Notes, section 4.3.")
         out.append("")
         for clock_name, clock in forwarded.items():
             port, division, _ = constraints.root(clock_name)

@@ -41,3 +41,44 @@ top      = "scan_reset_tb"
 files    = ["tb/sds_model.sv", "tb/scan_reset_tb.sv"]
 defines  = ["SDS_SLICE_DEPTH=3"]
 plusargs = ["+seed=1"]
+
+# All four groups shifting while the controller sends its ready words bank
+# by bank, with stalls: no wait cycle, and 375 slices per 1000 core cycles,
+# at both slice depths.
+[[extra_bench]]
+top      = "fill_burst_tb"
+files    = ["tb/sds_model.sv", "tb/fill_burst_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top      = "fill_burst_tb"
+files    = ["tb/sds_model.sv", "tb/fill_burst_tb.sv"]
+defines  = ["SDS_SLICE_DEPTH=3"]
+plusargs = ["+seed=1"]
+
+# One active pin in each lane, its words held back until a holding entry
+# is free, so that each read of a lane becomes possible at any phase of the
+# lane's grant window.
+[[extra_bench]]
+top      = "fill_burst_tb"
+files    = ["tb/sds_model.sv", "tb/fill_burst_tb.sv"]
+plusargs = ["+test=lone_pin +seed=1"]
+
+[[extra_bench]]
+top      = "fill_burst_tb"
+files    = ["tb/sds_model.sv", "tb/fill_burst_tb.sv"]
+defines  = ["SDS_SLICE_DEPTH=3"]
+plusargs = ["+test=lone_pin +seed=1"]
+
+# Scan shift in the RTL for 300 core cycles, the scan-test reset and a
+# functional run on every group, at both slice depths.
+[[extra_bench]]
+top      = "scan_shift_tb"
+files    = ["tb/sds_model.sv", "tb/scan_shift_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top      = "scan_shift_tb"
+files    = ["tb/sds_model.sv", "tb/scan_shift_tb.sv"]
+defines  = ["SDS_SLICE_DEPTH=3"]
+plusargs = ["+seed=1"]

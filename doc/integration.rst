@@ -19,9 +19,11 @@ supply, clock, connect and time the macro.
 
 Each figure names the run that made it. Run r11 built the layout of
 release 1.0, and run r16 that of release 1.1, which places the same netlist
-anew inside the same outline, pins and power grid. The figures of this
-datasheet are those of release 1.1 unless a table names a later run, and
-section 12 gives those of release 1.3 (run r25) where they differ.
+anew inside the same outline, pins and power grid. Releases 1.3 (run r25)
+and 1.4 (run r31) are laid out anew in the same outline, pins and grid.
+The clock figures of sections 4.2 and 4.3 are release 1.4's. Elsewhere the
+figures are those of release 1.1 unless a table names a later run, and
+sections 12 and 13 give those of releases 1.3 and 1.4 where they differ.
 
 1.1 Hand-off files
 ------------------
@@ -127,6 +129,11 @@ static IR drop of the block, worse    1.28 mV (0.11% of the supply),      r25
 rail, release 1.3                     estimate
 left to the top, a rail, release 1.3  34.7 mV (2.9% of the supply),       r25
                                       estimate
+power in the workload, release 1.4    22.58 mW, estimate                  r31
+static IR drop of the block, worse    0.80 mV (0.07% of the supply),      r31
+rail, release 1.4                     estimate
+left to the top, a rail, release 1.4  35.2 mV (2.9% of the supply),       r31
+                                      estimate
 ====================================  ==================================  ==========================
 
 The power and IR figures rest on the SRAMs' typical-only power data, so they
@@ -159,17 +166,17 @@ The top balances its own registers on the fill, request and AHB-Lite ports
 against the block's registers behind them. The port budgets of section 6
 count from the mean arrival of the block's clock at its port registers. The
 following table gives the clock latency of the block's registers from the
-clock pin in mode ``func``, earliest to latest with the mean, from the
-layout of run r16. The earliest core sinks are the two divider
+clock pin in mode ``func``, earliest to latest with the mean, in release
+1.4's layout (run r31). The earliest core sinks are the two divider
 registers, which sit on an early tap of the core tree by design.
 
 =================  =======  ============================  ============================
 tree               sinks    slow (ns)                     fast (ns)
 =================  =======  ============================  ============================
-core               7,845    0.080 to 2.501, mean 2.242    0.038 to 1.099, mean 0.957
-half-rate          1,386    1.991 to 2.338, mean 2.181    0.853 to 1.003, mean 0.934
-quarter-rate       1,385    2.036 to 2.405, mean 2.239    0.883 to 1.045, mean 0.972
-fabric (``hclk``)  78       0.635 to 0.808, mean 0.736    0.262 to 0.342, mean 0.309
+core               7,845    0.081 to 2.296, mean 2.037    0.038 to 1.021, mean 0.888
+half-rate          1,386    1.708 to 2.077, mean 1.907    0.734 to 0.888, mean 0.818
+quarter-rate       1,385    1.744 to 2.122, mean 1.963    0.757 to 0.926, mean 0.854
+fabric (``hclk``)  78       0.667 to 0.797, mean 0.748    0.276 to 0.335, mean 0.313
 =================  =======  ============================  ============================
 
 4.3 Forwarded clocks
@@ -180,15 +187,17 @@ groups 0 and 1 and a quarter for groups 2 and 3. The functional models hold
 no arc from ``clk_core`` to these pins, so the top adds their insertion as
 the source latency of its generated clocks at each corner. The following
 table gives the arrival of the rising edge at each ``gN_sclk`` pin from
-``clk_core``, earliest and latest, in the layout of run r16.
+``clk_core``, earliest and latest, in release 1.4's layout (run r31). The
+top takes the earliest as the early and the latest as the late source
+latency at each corner.
 
 ===========  ===============  ===============
 pin          slow (ns)        fast (ns)
 ===========  ===============  ===============
-``g0_sclk``  2.338 to 2.587   0.993 to 1.100
-``g1_sclk``  2.350 to 2.601   1.000 to 1.108
-``g2_sclk``  2.434 to 2.693   1.051 to 1.164
-``g3_sclk``  2.455 to 2.717   1.054 to 1.168
+``g0_sclk``  2.105 to 2.331   0.900 to 0.998
+``g1_sclk``  2.092 to 2.317   0.895 to 0.992
+``g2_sclk``  2.163 to 2.395   0.936 to 1.038
+``g3_sclk``  2.140 to 2.369   0.919 to 1.019
 ===========  ===============  ===============
 
 In scan test the forwarded clocks pass ``clk_core`` undivided, and the scan
@@ -467,12 +476,10 @@ it with its new Liberty models and GDS alone, and the following holds.
   constraints by mode are unchanged. The eight scan chains keep their
   ports and lengths (1,335 or 1,336 flops); their order of flops is new, so
   scan patterns are generated anew for this revision.
-- The Liberty models are rebuilt from release 1.3's layout and stand in
-  ``handoff/``. The block's clock insertion changed: at slow, the core
-  tree's registers now see 0.134 to 2.666 ns and the group ports'
-  forwarded clocks 2.632 to 2.679 ns, against release 1.1's figures in
-  sections 4.2 and 4.3, which still describe release 1.2. The models
-  agree with the routed block within 11.9 ps.
+- The Liberty models were rebuilt from release 1.3's layout. The block's
+  clock insertion changed: at slow, the core tree's registers saw 0.134 to
+  2.666 ns and the group ports' forwarded clocks 2.632 to 2.679 ns. The
+  models agreed with the routed block within 11.9 ps.
 - Power in the workload is 23.19 mW against 28.63 mW in release 1.2
   (estimates, on the SRAMs' typical-only power data), and the block's
   static IR drop 0.11% (1.28 mV) (estimate), so the top's share of the 3% limit
@@ -483,3 +490,34 @@ it with its new Liberty models and GDS alone, and the following holds.
   The first candidate is the bridge's reset race of design review row E-8.
 
 All figures of this section come from run r25.
+
+13. Release 1.4
+===============
+
+Release 1.4 mends two faults of release 1.3's RTL and is laid out anew
+with release 1.3's outline, keep-out, SRAM places, power grid, ports and
+spare cells (Namaka-SDS Specification, section 17). A lane of the
+scheduler whose bank read is refused now gives way to its next pin, so
+pins no longer wait while their slices sit in the banks under a fill order
+clustered by bank, and the RTL checks no longer stop a scan-shift
+simulation. ``ID`` still reads version 2. The top takes release 1.4 with
+its new Liberty models and GDS alone, and the following holds.
+
+- The LEF of release 1.4 equals release 1.2's in size, pins and
+  obstructions, which the project's own checks compare. Only the antenna
+  figures of the wires behind the pins differ. The pin table is
+  unchanged.
+- No port, clock input, reset or crossing changed, and the top's
+  constraints by mode are unchanged but for the section that the ``func``
+  constraints cite for the forwarded clocks' latency (section 4.3). The
+  eight scan chains keep their ports and lengths, and their order of flops
+  is new, so scan patterns are generated anew for this revision.
+- The Liberty models are rebuilt from release 1.4's layout and stand in
+  ``handoff/``. Sections 4.2 and 4.3 give the block's clock insertion.
+  The models agree with the routed block within 5.1 ps.
+- Power in the workload is 22.58 mW (estimate, on the SRAMs' typical-only
+  power data), and the block's static IR drop 0.07% (0.80 mV, estimate).
+- The spare cells stand as in release 1.3.
+
+All figures of this section come from run r31.
+

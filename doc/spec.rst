@@ -945,6 +945,17 @@ quarter-rate rising edge, times 1000 / 16,384. It must be at least 375.
 inside the drain window after a controller stall, counted from the first word
 offered while ``fill_ready`` is high. It must be 1000.
 
+Benches of their own run beside these, as ``signoff/bench.toml`` lists,
+each at both slice depths. ``scan_reset_tb`` pulses the core reset in
+scan test at each core phase, and ``fail_saturation_tb`` counts every fail
+counter into saturation. ``fill_burst_tb`` runs all groups behind a
+controller that sends its ready words bank by bank, with stalls, and must
+show no wait cycle after a group's first shift and 375 slices per 1000
+core cycles over 94 quarter-rate slice periods (12,032 core cycles). Its
+``+test=lone_pin`` case gives each lane a single active pin.
+``scan_shift_tb`` shifts 300 cycles in the RTL with ``test_se`` 1, then
+applies the scan-test reset and checks a functional run exactly.
+
 14.2 Project checks
 -------------------
 
@@ -1158,3 +1169,38 @@ setup slack, ``func``, slow            +0.876 ns            at least +0.30 ns
 
 The setup bound keeps 0.3 ns for metal-only fixes on this revision. Every
 other target of sections 10 to 13 holds as in release 1.2.
+
+17. Release 1.4
+===============
+
+17.1 Change
+-----------
+
+Release 1.4 mends two faults of release 1.3's RTL and is laid out anew with
+release 1.3's floorplan, pins, power grid, spare cells and flow settings.
+The following table gives the changes.
+
+=====================================  =====================================================
+change                                 reason
+=====================================  =====================================================
+a lane read refused in its window      a lane kept its refused read on the same bank, so a
+gives way to the lane's next pin       bank written 16 to 32 cycles in a row held back the
+(section 2.3)                          lane's other three pins, and groups waited with their
+                                       slices in the banks (359.0 to 362.4 slices per 1000
+                                       core cycles in ``fill_burst_tb``, run r30)
+RTL checks of the scheduler, pins,     with ``test_se`` 1 every clock gate opens, so the
+banks and crossbar off from the first  gated state is arbitrary until the next core reset,
+scan-shift edge to the next core       and the checks stopped a scan-shift simulation
+reset
+=====================================  =====================================================
+
+The second change touches only simulation code, which synthesis removes.
+The ``ID`` register still reads version 2. ``make release-equivalence``
+proves the synthesized netlist equal, in functional mode, to release 1.2's
+RTL with the lane change applied (``tests/cases/release-1.2``).
+
+17.2 Bounds
+-----------
+
+Release 1.3's bounds of section 16.2 hold for release 1.4 unchanged, and
+so does every other target of sections 10 to 13.

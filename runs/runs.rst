@@ -43,6 +43,8 @@ r26  bfcca2e  release sign-off  +0.438    0         +0.055     \-        0      
 r27  d5fec38  extra DRC rules   \-        \-        \-         \-        2 parts open  \-          r27_extra_drc.rst
 r28  3b84784  extra DRC rules   \-        \-        \-         \-        0             \-          r28_extra_drc.rst
 r29  3a8fb1c  sign-off          +0.438    0         +0.055     \-        0             1,010,526   r29_signoff.rst
+r30  6f64ed2  sign-off (part)   +1.012    0         +0.072     \-        \-            1,005,040   r30_lane_refusal.rst
+r31  cdd2049  sign-off          +1.012    0         +0.072     \-        0             1,008,378   r31_release14.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
@@ -74,4 +76,8 @@ the work landed. Run r28 ran it again on the same layout, in a clean
 clone at ``3b84784``, to its end, and found no marker. Run r29
 is a sign-off of the same layout after the release, with the proofs'
 runner, a damaged copy for ``crossing_skew.tcl`` and the ECO stage's hold
-print changed; it rebuilt r25's layout file for file.
+print changed; it rebuilt r25's layout file for file. Run r30 built
+release 1.4's layout from the mended RTL in the work tree and timed it
+with the sign-off's slack, clock, electrical and power checks alone; its
+area is the layout report's cell area. Run r31 is the sign-off of release
+1.4 with ``--record``, on the same layout.

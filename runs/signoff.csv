@@ -4,19 +4,19 @@ namaka_sds,bench_drain_window_end_ns,189502
 namaka_sds,bench_drain_window_start_ns,50043
 namaka_sds,bench_drain_words_per_kcycle,375
 namaka_sds,bench_fill_words_per_kcycle,1000
-namaka_sds,cell_area_um2,1.01053e+06
+namaka_sds,cell_area_um2,1.00838e+06
 namaka_sds,core_area_um2,4.18545e+06
 namaka_sds,die_area_um2,4.27641e+06
 namaka_sds,excepted_endpoints,1626
 namaka_sds,exceptions,11
-namaka_sds,hold_slack_ns,0.055435
+namaka_sds,hold_slack_ns,0.071984
 namaka_sds,max_delays_ns,8.51
 namaka_sds,period_ns,8.51
-namaka_sds,power_mw,23.1928
-namaka_sds,setup_slack_ns,0.438164
-namaka_sds,synth_cells,32429
-namaka_sds,timed_endpoints,65313
-namaka_sds,wire_length_um,4.78591e+06
+namaka_sds,power_mw,22.5809
+namaka_sds,setup_slack_ns,1.0119
+namaka_sds,synth_cells,32436
+namaka_sds,timed_endpoints,65315
+namaka_sds,wire_length_um,4.65297e+06
 namaka_sds-eco1,bench_cycles,27000
 namaka_sds-eco1,bench_drain_window_end_ns,189502
 namaka_sds-eco1,bench_drain_window_start_ns,50043

@@ -308,7 +308,8 @@ a scan test. With ``test_mode`` at 1 every clock tree of the block is fed
 from ``clk_core``, which the tester drives at 25 MHz, ``hclk`` is not used,
 and ``rst_core_n`` acts directly on the registers as an input timed
 against ``clk_core``. ``test_se`` is 1 while the chains shift and 0 for
-capture. The scan ports, ``test_se`` and ``rst_core_n`` have a quarter of
+capture. Only scan shift, capture and the scan-test reset are specified in
+test mode (Interface Specification, section 6.4). The scan ports, ``test_se`` and ``rst_core_n`` have a quarter of
 the 40 ns period each way (10 ns) for the tester's path through the top's
 repeaters.
 
@@ -320,6 +321,7 @@ chains       flops a chain                       run
 ===========  ==================================  =========
 0 to 7       1,335 or 1,336                      r16
 0 to 7       1,335 or 1,336                      r25, release 1.3
+0 to 7       1,335 or 1,336                      r31, release 1.4
 ===========  ==================================  =========
 
 One load of a 1,335-flop chain at 25 MHz takes 53.4 us. In functional use
@@ -452,8 +454,8 @@ so the following holds for the top.
   clock, so no port arc depends on them.
 - The scan-test reset is now specified (Interface Specification, section
   6.4): with ``test_mode`` 1 and ``clk_core`` stopped low, a pulse on
-  ``rst_core_n`` resets the core side at once, ends every bank read in
-  flight, and leaves the block as a functional core reset does.
+  ``rst_core_n`` resets the core side at once and ends every bank read in
+  flight, as a functional core reset does.
 
 At commit ``e92de2e``, ``make eco1-views`` rebuilds the GDS, the routed
 netlist and the SPEF of each corner of release 1.2, and ``make

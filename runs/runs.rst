@@ -45,6 +45,7 @@ r28  3b84784  extra DRC rules   \-        \-        \-         \-        0      
 r29  3a8fb1c  sign-off          +0.438    0         +0.055     \-        0             1,010,526   r29_signoff.rst
 r30  6f64ed2  sign-off (part)   +1.012    0         +0.072     \-        \-            1,005,040   r30_lane_refusal.rst
 r31  cdd2049  sign-off          +1.012    0         +0.072     \-        0             1,008,378   r31_release14.rst
+r32  164ee67  release sign-off  +1.012    0         +0.072     \-        0             1,008,378   r32_release.rst
 ===  =======  ================  ========  ========  =========  ========  ============  ==========  ==========================
 
 The area of r01 is the standard-cell area of the synthesized netlist, before
@@ -80,4 +81,5 @@ print changed; it rebuilt r25's layout file for file. Run r30 built
 release 1.4's layout from the mended RTL in the work tree and timed it
 with the sign-off's slack, clock, electrical and power checks alone; its
 area is the layout report's cell area. Run r31 is the sign-off of release
-1.4 with ``--record``, on the same layout.
+1.4 with ``--record``, on the same layout. Run r32 is the release run of
+version 1.4, which rebuilt r31's layout file for file.

@@ -39,7 +39,7 @@ released. The top's integration is described in
 | 1.1 | `0b62db1` | r18 (`SIGNOFF_ARGS=--release make signoff` at `0b62db1`) | groups in the east strip beside their ports (runs r16 and r18) |
 | 1.2 | `e92de2e` | r21 (`SIGNOFF_ARGS=--release make signoff` at `e92de2e`) | release 1.1's layout with `STATUS.FAIL` added by an ECO (runs r19 to r21) |
 | 1.3 | `bfcca2e` | r26 (`SIGNOFF_ARGS=--release make signoff` at `bfcca2e`, whose design, layout and views are those of r25 at `d5fec38`) | base-layer revision of 1.2: clock gates, lighter hold padding, spare cells (runs r23 to r29) |
-| 1.4 | candidate `cdd2049` (run r31) | r32, to follow at the commit that records r31 | 1.3 with the read-lane and scan-shift assertion mends, laid out anew (runs r30 to r32) |
+| 1.4 | `164ee67` | r32 (`SIGNOFF_ARGS=--release make signoff` at `164ee67`, whose design, layout and views are those of r31 at `cdd2049`) | 1.3 with the read-lane and scan-shift assertion mends, laid out anew (runs r30 to r32) |
 
 The head of `main` builds release 1.4. Each earlier release is rebuilt
 from its own commit in a clean checkout:
@@ -50,7 +50,7 @@ from its own commit in a clean checkout:
 | 1.1 | `git checkout 0b62db1` | `make views` (`make signoff` for the whole sign-off) | the same for release 1.1 |
 | 1.2 | `git checkout e92de2e` | `make eco1-views` (`make signoff` for release 1.1 and then the ECO's sign-off) | release 1.1's layout, then the ECO on it, with its GDS, netlist, SPEF and views |
 | 1.3 | `git checkout bfcca2e` | `make views` (`make signoff` for the whole sign-off) | the routed block, GDS, netlist, SPEF and the views of `handoff/` |
-| 1.4 | `git checkout cdd2049` | `make views` (`make signoff` for the whole sign-off) | the same for release 1.4 |
+| 1.4 | `git checkout 164ee67` | `make views` (`make signoff` for the whole sign-off) | the same for release 1.4 |
 
 The release runs of 1.0, 1.1 and 1.2 gave **SIGNOFF PASS** with the
 release bars and nothing open, and every own script passed
@@ -113,9 +113,13 @@ Run r31 (`SIGNOFF_ARGS=--record make signoff` in a clean clone at commit
 gave **SIGNOFF PASS** for `namaka_sds` (29 checks; `record` renewed
 `runs/signoff.csv`), with the release 1.3 goals met and every own script,
 damaged copy and proof passing, so `make signoff` exits with success, and
-`signoff/pending` is empty (runs/r31_release14.rst). Release 1.4's
-release run, r32, follows in a clean clone at the commit that records r31.
-The figures
+`signoff/pending` is empty (runs/r31_release14.rst). Run r32, the release
+run (`SIGNOFF_ARGS=--release make signoff` in a clean clone at `164ee67`),
+rebuilt r31's routed DEF file for file and gave **SIGNOFF PASS** with the
+release bars (30 checks, `record` among them) and nothing open, and every
+own script, damaged copy and proof passed (runs/r32_release.rst). Release
+1.4 is `164ee67`; later commits change documents and records only. The
+figures
 below come from r31 unless the table names another run.
 
 Closed:
@@ -194,8 +198,9 @@ Open:
   fault of the same reload condition (planted by hand, 40 of 40 seeds at
   both depths), but not this mutant; no proof of it was tried.
 - Mutant 10 survives, and at a release, where only the design's own bench
-  counts, mutant 5 does too (28 of 30, bar 85%), since the fail counters
-  reach saturation only in `fail_saturation_tb`. Mutant 10 takes the reset
+  counts, mutant 5 does too (28 of 30, bar 85%, and 19 of 20 in control
+  logic with mutant 91, run r32), since the fail counters reach
+  saturation only in `fail_saturation_tb`. Mutant 10 takes the reset
   from the fill unit's input address, which only a reset valid bit
   qualifies, so no port tells it apart; the project's proofs
   (tests/formal) show the fill unit equal to it in functional mode.
@@ -278,8 +283,8 @@ area and on a copy without group 2's spare cells, which must fail, the
 proofs of the lost-reset mutants, and `make release-equivalence`, which
 proves the synthesized netlist equal in functional mode to release 1.2's
 RTL with release 1.4's lane change applied, and must fail on a copy with
-two gate enables swapped. It took 10 minutes in a clean clone at
-`3b84784`, before the lane change and its benches.
+two gate enables swapped. It took 12 minutes in a clean clone at
+`164ee67`, beside the release run, and 10 at `3b84784`.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off and the project's own scripts, the damaged floorplan
 copies, the proofs and the release proof; with `SIGNOFF_ARGS=--record` in
